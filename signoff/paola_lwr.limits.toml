@@ -1,0 +1,95 @@
+# PAOLA-LWR subsystem top level: the specification's limits.
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 40000                  # ceiling: twice the top's own estimate of 20,000 cells
+
+[limits]
+ir_drop_pct = 1.0              # the top's share of the 3% static drop; render_part has 2.0
+
+[routing]
+top_layer = "TopMetal1"        # TopMetal2 is reserved for chip power
+top_supply_layer = "TopMetal2"
+
+# Clocks: functional mode
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 6.666              # 150 MHz, the DAC rate over four
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 50.0               # 20 MHz, asynchronous to core_clk
+uncertainty_ns = [0.05, 0.2]
+
+# Clocks: scan shift
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0               # 25 MHz
+uncertainty_ns = [0.05, 0.2]
+
+# North: scene feed from the host link block
+[[timing.port]]
+name = ["scene_*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# South: trigger timestamp from the DAC interface
+[[timing.port]]
+name = ["trig_*"]
+modes = ["func"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# South: samples and markers to the DAC interface
+[[timing.port]]
+name = ["dac_*"]
+modes = ["func"]
+output_ns = [0.0, 2.7]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# West: register ring, 22 ns each way
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 22.0]
+output_ns = [0.0, 22.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan ports while the functional clocks run
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Clocks, resets and test straps in functional mode
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Every port during scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Throughput, from the sustained workload's FIGURE cycles_per_shot line
+[[goal]]
+figure = "bench_cycles_per_shot"
+max = 544
