@@ -1,0 +1,655 @@
+PAOLA-LWR interface
+===================
+
+This document specifies everything that can be seen at the ports of
+``paola_lwr`` and of its hardened partition ``render_part``: the ports, the
+register map, the ring frame, the scene feed, the render arithmetic, the
+drain and tile handshakes, trigger timing, resets and the outcome wherever two
+requests can meet on one address or resource. The testbench and the
+reference model are written from it.
+
+Conventions
+-----------
+
+Every synchronous port is sampled and driven on the rising edge of its clock.
+"Edge n" is a rising edge of ``core_clk``, and a signal "sampled at edge n" is
+the value that the register behind the port takes at that edge. A transfer on a
+valid/ready pair happens at an edge where both are high. Bit fields are written
+``[msb:lsb]``. Fixed-point formats follow the notation of the Fixed Point
+Arithmetic tutorial (section Fixed Point Representation): U(a,b) is an unsigned
+number with a integer bits and b fraction bits.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 150 MHz in functional mode
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``scene_valid``, ``scene_data``, ``scene_last``
+     - in
+     - 1, 64, 1
+     - core_clk
+     - scene feed beat
+   * - ``scene_ready``
+     - out
+     - 1
+     - core_clk
+     - scene feed ready, from a register
+   * - ``trig_valid``, ``trig_time``
+     - in
+     - 1, 16
+     - core_clk
+     - trigger and its instant in DAC sample periods
+   * - ``dac_data``
+     - out
+     - 56
+     - core_clk
+     - four 14-bit samples a cycle, lane i in bits 14i+13 to 14i
+   * - ``dac_marker``
+     - out
+     - 4
+     - core_clk
+     - bit i marks lane i as waveform bin 0
+   * - ``dac_shot_ready``
+     - out
+     - 1
+     - core_clk
+     - a complete shot waits for its trigger
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 20 MHz, asynchronous to core_clk
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_node_id``
+     - in
+     - 4
+     - static
+     - node number of this copy on the ring, tied at chip level
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ring_clk
+     - ring byte from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ring_clk
+     - ring byte to the next node
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - static
+     - 0 in functional mode, 1 in scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     - core_clk, ring_clk
+     - scan chains; bits 4p to 4p+3 belong to partition p, 16 to 18 to the
+       top's core chains, 19 to the ring chain
+
+All outputs come from registers. In functional mode ``scan_en`` and
+``test_mode`` are 0. ``ring_node_id`` must not change while ``ring_rst_n`` is
+high.
+
+Normal operation
+----------------
+
+After both resets the host enables the block, loads the tables of the four
+partitions over the ring and then streams tiles. Each tile of 32 x 32
+subsamples becomes one shot: a 2,048-bin waveform held in a shot buffer. A
+trigger plays the oldest complete shot to the DAC, four samples a cycle.
+Tiles, shots and triggers are paired by order: the n-th tile slot closed by the
+scene feed is played, or consumed, by the n-th trigger after reset.
+
+Subsample format
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 15:0
+     - range R as a waveform bin (0.25 m bins beyond the closest target)
+     - U(11,5)
+   * - 23:16
+     - reflectance
+     - U(0,8)
+   * - 31:24
+     - incidence cosine
+     - U(0,8)
+
+Scene feed
+----------
+
+A tile is 512 beats. Beat k (k = 0 to 511) carries row k div 16, with column
+2(k mod 16) in ``scene_data[31:0]`` and column 2(k mod 16)+1 in
+``scene_data[63:32]``. ``scene_last`` must be high with beat 511 and low with
+every other beat.
+
+The writer counts accepted beats and closes a *tile slot* at the first of two
+events: a beat with ``scene_last`` high, or the 512th beat of the slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot closed by
+     - outcome
+   * - beat 511 with ``scene_last``
+     - good tile: committed for rendering
+   * - an earlier beat with ``scene_last``
+     - lost tile; the next beat starts a new slot at beat 0
+   * - beat 511 without ``scene_last``
+     - lost tile; the writer then discards beats, closing a lost slot at
+       every 512 beats and at the next beat with ``scene_last``, after
+       which it starts a new slot at beat 0
+
+So an early ``scene_last`` loses one tile and a missing one loses two, and the
+tile after them is framed correctly. Every lost slot still takes its place in
+the shot order as an all-zero shot (see Shots and triggers), and adds one to
+TILE_ERRORS.
+
+``scene_ready`` is low while the core is in reset, while CONTROL.ENABLE is 0,
+while the writer has no free tile buffer half to write the next good tile
+into, and while its queue of closed slots is full. It can fall in any cycle;
+the host must hold a beat until it is taken. At the full feed rate, with
+triggers keeping the shot buffers free, the feed is never the pace setter: the
+writer fills a tile half in 512 cycles and a render frees one every shot cycle.
+
+Render arithmetic
+-----------------
+
+Each subsample adds its pulse into the accumulators of the partition that
+renders it. The formats follow the rules of the Fixed Point Arithmetic tutorial
+(section Fixed Point Operations): a sum takes the larger integer part plus one
+bit, a product the sum of the integer and fraction bits, and each result is
+realigned to the next stage's format by shifting, with truncation towards zero
+and saturation where the range can be exceeded.
+
+Let W be the beam weight of the subsample's group (U(0,8)), rho the
+reflectance, c the cosine, and R the range. Integer names below (P1, D, Q ...)
+are the stored bit patterns; ``>>`` truncates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - definition
+     - format
+   * - weight times reflectance
+     - P1 = W x rho
+     - U(0,16)
+   * - times cosine
+     - P2 = (P1 x c) >> 8
+     - U(0,16)
+   * - distance from the DAC origin
+     - D = R + 40 x 32, that is range + 40 bins
+     - U(12,5), 40 to 2,087.97 bins, never zero
+   * - square
+     - Q = D x D
+     - U(24,10), 34 bits
+   * - normalise
+     - p = position of the leading one of Q (20 to 32); M = Q >> (p - 15);
+       e = p - 10, so that Q / 2^10 = (M / 2^15) x 2^e
+     - M is U(1,15), 1 <= M/2^15 < 2
+   * - seed
+     - Y0 = SEED[M[14:10]]
+     - U(1,15)
+   * - Newton-Raphson product
+     - T = (M x Y0) >> 15
+     - U(2,15), 17 bits
+   * - correction
+     - U = 65536 - T if T <= 65536, else 0
+     - U(2,15)
+   * - reciprocal
+     - Y1 = min(65535, (Y0 x U) >> 15), about 2^15 / m
+     - U(1,15)
+   * - intensity
+     - I = min(65535, (P2 x Y1) >> (e + 5))
+     - U(12,4)
+
+The intensity is therefore W x rho x c x 2^22 / (R + 40)^2 in units of one
+accumulator step, with four fraction bits. A subsample of full weight,
+reflectance and cosine at 10 m (R = 0) gives I of about 2,621.4 before the
+kernel, and one at 24 m (R = 56) a quarter of that at 12 m (R = 8).
+
+The kernel spreads I over KERNEL_TAPS = T bins (T is odd, 3 to 7; the value in
+this build is given in the specification). The integer bin is b = R[15:5] and
+the phase is R[4:1]. Tap t (0 to T-1) uses the coefficient K = KERNEL[phase][t]
+(U(0,8)) and lands on bin b + t - (T-1)/2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - definition
+     - format
+   * - contribution
+     - C = (I x K) >> 12
+     - U(12,0), at most 4,079
+   * - clipping
+     - a contribution whose bin is below 0 or above 2,047 is dropped
+     -
+   * - accumulation
+     - A[bin] = min(65535, A[bin] + C)
+     - U(16,0), two guard bits above the 14-bit DAC code
+
+Contributions of one subsample are added before those of the next, in feed
+order, so every rendered bin equals the saturating sum above taken in that
+order. Saturation makes the order matter only once a bin has reached 65,535.
+
+Drain, sum and DAC code
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For each bin the four partitions' accumulators are added exactly (18 bits) and
+the sum is converted to a 14-bit DAC code, ``code = min(16383, A0 + A1 + A2 +
+A3)``. A shot is the 2,048 codes of one tile.
+
+Beam weight groups
+~~~~~~~~~~~~~~~~~~
+
+Partition p renders the beats k with k mod 4 = p, that is column pairs p, p+4,
+p+8 and p+12. A beam weight covers a 2 x 2 group: one column pair and two
+rows. For beat k, the partition's weight index is
+``(row div 2) x 4 + (k mod 16) div 4``, where row = k div 16, so each
+partition holds 64 weights and both subsamples of a beat share one.
+
+Partition p renders its 256 subsamples in beat order, the even column of a beat
+before its odd column. The four partitions render in parallel.
+
+Reciprocal seeds
+~~~~~~~~~~~~~~~~
+
+The seed table is loaded by the host. The values
+``SEED[i] = round(2^15 / (1 + (i + 0.5) / 32))`` give a reciprocal within
+about 2.5e-4 of 2^15 / m after the Newton-Raphson step; any other values are
+used as given.
+
+Shots and triggers
+------------------
+
+Tile slots become shots in the order in which they close. A good tile is
+rendered and drained into a free shot buffer; a lost slot takes the next shot
+buffer as an all-zero shot with no render. There are two shot buffers, used
+alternately. A shot is *complete* once its drain has finished (at once for an
+all-zero shot). ``dac_shot_ready`` is high while the oldest shot not yet played
+or dropped is complete.
+
+A trigger is sampled at the edge where ``trig_valid`` is high. ``trig_time``
+counts DAC sample periods (it advances by four a cycle) and
+``trig_time[1:0]`` is the lane of bin 0. Each trigger takes exactly one of
+three outcomes, tested in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outcome
+     - condition
+     - effect
+   * - overrun
+     - the last played shot is still playing or waiting to start, and
+       (trig_time - its trig_time) mod 2^16 < 2,048
+     - no playback; OVERRUNS + 1; the trigger consumes one shot
+   * - underrun
+     - no complete shot waits
+     - no playback; UNDERRUNS + 1; the trigger consumes one shot
+   * - play
+     - otherwise
+     - the oldest complete shot is played
+ 
+A consumed shot is the oldest one not yet played or dropped. If it is
+complete it is dropped at once; otherwise it is dropped as soon as it
+completes, and its buffer is freed without being played. Consumed shots are
+counted up to 255; beyond that the pairing is lost until the next core reset.
+The effect is that every shot is played at its own trigger or not at all, and
+each later shot stays paired with its trigger.
+
+A played shot with its trigger sampled at edge n and lane L = trig_time[1:0]
+puts bin 0 on lane L of ``dac_data`` at edge n + 10 and raises
+``dac_marker[L]`` at that edge for one cycle. Bin j then leaves on lane
+(L + j) mod 4 at edge n + 10 + (L + j) div 4, so a shot lasts 512 cycles, or
+513 with L > 0. Triggers 2,048 samples apart give back-to-back shots, where
+the last cycle of one shot and the first of the next can share a cycle on
+different lanes. A lane that carries no shot sample is 0. An all-zero shot
+raises its marker like any other. With the 40 samples of latency, bin b lies
+at a target distance of (b + 40) x 0.25 m, so the closest target is at 10 m.
+
+Triggers are ignored while the core is in reset.
+
+Register ring
+-------------
+
+Framing
+~~~~~~~
+
+The ring carries bytes on ``ring_*_data`` with ``ring_*_valid`` high. A frame
+is 14 bytes on consecutive ``ring_clk`` cycles; a cycle with valid low ends any
+frame in progress, and the byte after it starts a new one. While valid stays
+high, frames follow back to back every 14 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - header: [7:4] node number, [3] 1 = write, 0 = read, [2:0] 0
+   * - 1, 2
+     - register address [15:8], [7:0]
+   * - 3, 4
+     - write data [15:8], [7:0] (any value for a read)
+   * - 5 to 10
+     - gap, passed unchanged
+   * - 11, 12
+     - read data [15:8], [7:0]
+   * - 13
+     - status
+
+Each node passes every byte on after exactly one ``ring_clk`` cycle. A frame
+whose node number equals ``ring_node_id`` is addressed to this node: its bytes
+11 to 13 leave carrying the read data (0 for a write or an access not carried
+out) and the status. All other frames, and the other bytes, leave unchanged.
+A frame that ends before byte 5 is passed on and has no effect. A frame that
+ends after byte 4 has its access carried out, but its status is lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status bit
+     - meaning
+   * - 0 DONE
+     - the access was carried out; for a read, bytes 11 and 12 hold the data
+   * - 1 REFUSED
+     - the core was in reset, so the access was not carried out
+   * - 2 BUSY
+     - the previous access of this node had not finished, so this one was
+       not carried out
+   * - 7:3
+     - 0
+
+A status with DONE clear means that the access did not take effect, with one
+exception: a write that was carried out just as a core reset began can report
+DONE clear. Writes are idempotent, so the host repeats any access without
+DONE. The six gap bytes cover the longest round trip (both synchronizers, a
+partition table read and the return), which is under five ``ring_clk`` cycles;
+an access whose node has not finished one access when the next frame's byte 4
+arrives answers BUSY.
+
+Crossing
+~~~~~~~~
+
+The ring node passes an access to the core domain by a request and
+acknowledge handshake over two-flop synchronizers. The address and write data
+are held in registers without reset, loaded only while no request is
+outstanding, so they are stable whenever the core can sample them. The core
+returns read data in a register without reset, loaded before it raises the
+acknowledge. A reset of either side therefore never lets the other side act on
+a mixed address or data value.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses 0x0000 to 0x00FF are the top's registers; other addresses that the
+table below does not list read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x0000
+     - ID
+     - R
+     - 0x4C57
+     - block identifier
+   * - 0x0001
+     - CONTROL
+     - RW
+     - 0
+     - bit 0 ENABLE: the scene feed is accepted; bits 15:1 read 0
+   * - 0x0002
+     - STATUS
+     - R
+     - see text
+     - bit 0 CLEARING (a partition clears its banks), bit 1 SHOT_READY
+       (as ``dac_shot_ready``), bit 2 PLAYING (a shot is on the DAC)
+   * - 0x0003
+     - TILES_RENDERED
+     - R, write clears
+     - 0
+     - good tiles drained into a shot buffer, saturating at 65,535
+   * - 0x0004
+     - TILE_ERRORS
+     - R, write clears
+     - 0
+     - lost tile slots, saturating
+   * - 0x0005
+     - UNDERRUNS
+     - R, write clears
+     - 0
+     - triggers with no complete shot waiting, saturating
+   * - 0x0006
+     - OVERRUNS
+     - R, write clears
+     - 0
+     - triggers refused for spacing, saturating
+   * - 0x1000 + 0x400 p + a
+     - partition p, table address a
+     - RW
+     - none
+     - see Partition tables (p = 0 to 3, a = 0 to 0x3FF)
+   * - 0x2000 + a
+     - all partitions, table address a
+     - W
+     - none
+     - writes the same value to table address a of all four partitions;
+       reads 0
+
+A counter that is written in the cycle it would count is cleared; the count is
+lost.
+
+Partition tables
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - table address
+     - content
+     - bits
+   * - 0x000 + g
+     - beam weight of group g (0 to 63)
+     - [7:0]
+   * - 0x040 + i
+     - reciprocal seed i (0 to 31)
+     - [15:0]
+   * - 0x080 + 8 phase + t
+     - kernel coefficient of phase 0 to 15, tap t (0 to KERNEL_TAPS - 1)
+     - [7:0]
+
+Other table addresses read 0 and ignore writes, as do the upper bits of the
+8-bit entries. The tables have no reset: they keep their contents through a
+core reset and must be loaded after power-up. A table written during a render
+takes effect at a subsample of that render that is not defined; the host
+writes tables between renders.
+
+Resets
+------
+
+Both resets assert asynchronously and release through a synchronizer in their
+own domain; both clocks must run while either reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it clears
+   * - ``core_rst_n``
+     - 4 ``ring_clk`` cycles (200 ns)
+     - everything in the core domain except the tables: the feed, tile
+       slots and buffers, shots, playback, counters, CONTROL, the partitions'
+       pipelines; the ring node sees it at once and refuses accesses
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles (200 ns)
+     - the ring node: a frame in progress is dropped and
+       ``ring_out_valid`` is 0
+
+The core minimum covers the ring node dropping an outstanding request (one
+``ring_clk`` cycle) before the core's request synchronizer leaves reset. The
+ring minimum covers the core seeing the request fall and dropping its
+acknowledge before the ring node can raise a new request.
+
+After ``core_rst_n`` rises, each partition writes zero to every word of its
+four banks, taking 256 cycles and a few more, with STATUS.CLEARING high. No
+render starts before that is done. ``scene_ready`` stays low until the core
+has left reset and CONTROL.ENABLE has been set. Accesses that reach the core
+in the first cycle after its reset are carried out.
+
+A core reset alone leaves the ring running: frames keep passing, and accesses
+to this node answer REFUSED until two ``ring_clk`` cycles after the reset
+ends. A ring reset alone leaves the core running; an access already passed to
+the core completes there, and its status is lost.
+
+Outputs during reset: ``scene_ready``, ``dac_data``, ``dac_marker``,
+``dac_shot_ready`` and ``ring_out_valid`` are 0.
+
+Render partition ports
+----------------------
+
+``render_part`` is instantiated four times (``u_part0`` to ``u_part3``). Every
+port is registered inside, except ``part_id``, which the top ties to the
+instance number and which selects nothing but the value read back at table
+address 0x3FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - clock, reset from the top's synchronizer
+   * - ``part_id``
+     - in
+     - 2
+     - instance number
+   * - ``tile_valid``, ``tile_data``, ``tile_last``
+     - in
+     - 1, 64, 1
+     - one tile word (two subsamples, low half first)
+   * - ``drain_start``
+     - in
+     - 1
+     - start the drain
+   * - ``drain_valid``, ``drain_data``
+     - out
+     - 1, 128
+     - bins 8a to 8a+7, bin 8a+m in bits 16m+15 to 16m
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 10, 16
+     - table access
+   * - ``cfg_rvalid``, ``cfg_rdata``
+     - out
+     - 1, 16
+     - table access answer
+   * - ``busy``
+     - out
+     - 1
+     - the banks are being cleared after reset
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, out
+     - 1, 1, 4, 4
+     - scan
+
+The partition's timing contract is given by constants of its package
+``render_pkg``, which the top uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - meaning
+   * - ``CFG_LATENCY``
+     - ``cfg_rvalid`` is high for one cycle, this many edges after the edge
+       that sampled ``cfg_valid``, for reads and writes alike
+   * - ``DRAIN_LATENCY``
+     - edges from the edge that samples ``drain_start`` to the first
+       ``drain_valid``; 256 words follow on consecutive edges
+   * - ``LAST_TO_DRAIN``
+     - least number of edges from the edge that samples ``tile_last`` to the
+       one that samples ``drain_start``
+   * - ``TILE_AFTER_DRAIN``
+     - least number of edges from the edge that samples ``drain_start`` to the
+       one that samples the next tile's first ``tile_valid``
+
+``tile_valid`` is never high at two consecutive edges, and a render is
+exactly 128 words ending with ``tile_last``. The top runs every render and
+drain at exactly these least distances, so that the next tile's first bank
+read follows the last clear of the drain. Table reads are answered at any
+time; ``cfg_rdata`` is 0 with a write.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two subsamples 1 to 4 cycles apart add into the same accumulator word
+     - both contributions are added, in feed order; the bank never reads and
+       writes one address at one edge
+   * - a tile buffer's write slot and read slot
+     - even cycles read, odd cycles write; a beat waits in its buffer's hold
+       register for the next odd cycle, and consecutive beats go to different
+       buffers, so no beat waits longer than one cycle
+   * - the writer and a render on one tile buffer half
+     - the writer fills only a half that has been read to its end; the render
+       reads only a committed half
+   * - a drain and the playback on one shot buffer
+     - a drain writes only a free buffer; a buffer is freed when its last
+       word has been read, or at once when its shot is dropped
+   * - two shots in one output cycle
+     - each lane carries at most one shot's sample, as given under Shots and
+       triggers
+   * - a trigger while no shot is complete, or during playback
+     - as the trigger outcome table says
+   * - a ring access while the core is in reset
+     - REFUSED, with no effect
+   * - a ring access while the previous one is unfinished
+     - BUSY, with no effect
+   * - a counter write in the cycle the counter counts
+     - the counter is cleared
+   * - a table write during a render
+     - takes effect at an undefined subsample; the order is free
+   * - two ring nodes with one node number
+     - not allowed; the chip ties a different ``ring_node_id`` on each copy

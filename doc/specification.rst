@@ -1,0 +1,439 @@
+PAOLA-LWR specification
+=======================
+
+PAOLA-LWR is the beam-footprint waveform renderer of a lidar
+hardware-in-the-loop stimulator. For every laser shot it takes a 32 x 32 depth
+tile of the beam footprint, renders it into a 2,048-bin return waveform and
+plays the waveform to the DAC interface, aligned to the shot's trigger. The
+ASIC carries two copies, one for each emulated receive channel, on one
+register ring. The block is built in IHP SG13G2 at 150 MHz as a top level
+(``paola_lwr``) with four copies of one hardened render partition
+(``render_part``), 24 SRAMs in all.
+
+What is seen at the ports, the registers and the exact arithmetic is given in
+the interface document (PAOLA-LWR interface). This document explains how the
+design meets it, and derives its formats, sizes and margins.
+
+Data flow
+---------
+
+A tile arrives as 512 beats of the 64-bit scene feed, two subsamples a beat,
+row by row. The tile writer sends beat k to tile buffer k mod 4, so partition p
+renders column pairs p, p+4, p+8 and p+12 of every row. Consecutive beats never
+go to the same buffer, so a single-port buffer that reads on even cycles and
+writes on odd ones always has a write slot free for the next beat.
+
+Each partition reads one word from its tile buffer every other cycle, which is
+one subsample a cycle. For each subsample it computes the intensity, spreads it
+over KERNEL_TAPS bins at the fractional phase of the range and adds the
+contributions into its 2,048 accumulators, 16-bit bins two to a word, held in
+four two-port banks. When a tile is done, the top starts a drain: the four
+partitions stream their accumulators in lockstep, eight bins a cycle, and clear
+each word behind the read. The drain-and-sum stage adds the four streams bin by
+bin, converts each sum to a 14-bit DAC code and writes the waveform into a free
+shot buffer. On a trigger, playback sends the oldest complete shot to the DAC,
+four samples a cycle.
+
+The latency from trigger to bin 0 is exactly 10 cycles, which is 40 DAC
+samples. Bin b therefore lies at (b + 40) x 0.25 m, the closest target is at
+10 m, and the reciprocal is taken of (range + 40 bins) squared, which is never
+zero.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - module
+     - job
+   * - top
+     - ring node
+     - ``ring_node``
+     - ring_clk domain; forwards bytes, decodes this node's frames, passes
+       accesses to the core by request and acknowledge
+   * - top
+     - register file
+     - ``register_file``
+     - control, status, counters, partition table access
+   * - top
+     - scene tile writer
+     - ``tile_writer``
+     - registered ready, tile slot framing, hold registers, tile buffer writes
+   * - top
+     - shot queue
+     - ``shot_queue``
+     - tile halves and shot buffers, render and drain sequencing
+   * - top
+     - drain-and-sum
+     - ``drain_sum``
+     - drain registers, pairwise sums, final sum, DAC codes
+   * - top
+     - playback
+     - ``playback``
+     - trigger outcome, two engines, lane alignment, counters
+   * - partition
+     - tables
+     - ``render_tables``
+     - beam weights, reciprocal seeds, kernel, flip-flops behind clock gates
+   * - partition
+     - intensity pipeline
+     - ``render_intensity``
+     - W x rho x c x reciprocal of (R + 40)^2
+   * - partition
+     - kernel and steering
+     - ``render_kernel``
+     - KERNEL_TAPS contributions, clipping, words and banks
+   * - partition
+     - accumulator banks
+     - ``render_bank``
+     - read, forward, saturating add, write
+   * - partition
+     - drain
+     - ``render_drain``
+     - drain reads, clear writes, bank clear after reset
+
+Fixed-point formats
+-------------------
+
+The subsample fields are fixed by the feed: range U(11,5), reflectance and
+cosine U(0,8). Every other format follows from the rules of the Fixed Point
+Arithmetic tutorial (section Fixed Point Operations): a product of U(a,b) and
+U(c,d) is U(a+c, b+d), a sum of two numbers takes one more integer bit than the
+larger, and a result is brought to the next stage's format by a virtual shift
+(section Fixed Point Operations, the definition of a virtual shift), that is a
+reinterpretation of the binary point followed by truncation. The integer bits
+of each stage come from its operand's range (section Converting to Fixed
+Point, Unsigned Integer Conversion).
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - range
+     - integer bits
+     - kept format
+   * - W x rho
+     - below 1
+     - 0
+     - U(0,16), exact
+   * - W x rho x c
+     - below 1
+     - 0
+     - U(0,16), 8 bits dropped
+   * - D = R + 40
+     - 40 to 2,087.97
+     - 12
+     - U(12,5), exact
+   * - D^2
+     - 1,600 to 4.36 x 10^6
+     - 23 (24 kept)
+     - U(24,10), exact
+   * - mantissa m of D^2
+     - 1 to 2
+     - 1
+     - U(1,15)
+   * - 1/m
+     - 0.5 to 1
+     - 1
+     - U(1,15)
+   * - intensity
+     - up to 2,621.4
+     - 12
+     - U(12,4), saturating
+   * - contribution
+     - up to 4,079
+     - 12
+     - U(12,0)
+   * - accumulator bin
+     - saturates
+     - 16
+     - U(16,0): the 14-bit code plus two guard bits
+   * - four-way sum
+     - up to 262,140
+     - 18
+     - U(18,0), exact
+   * - DAC code
+     - 0 to 16,383
+     - 14
+     - U(14,0), saturating
+
+The two guard bits on the accumulators follow the tutorial's advice on guard
+bits with saturation (section Stability in Fixed Point Filtering, Limit Cycles):
+a partition can hold four times the DAC's range before it saturates, so a
+bright return in one quarter of the footprint does not clip before the other
+quarters are added.
+
+The reciprocal is normalised and seeded: D^2 is written as m x 2^e with m
+between 1 and 2, a 32-entry table indexed by the five bits after the leading
+one gives 1/m to about 1.6%, and one Newton-Raphson step squares that error to
+about 2.5e-4 (division formulated as a series of products, as in section Fixed
+Point Operations, Division). The exponent is applied only at the end, as a
+shift of the product with W x rho x c, so the intensity keeps its 16 bits of
+precision over the whole distance range.
+
+The intensity scale 2^22 was chosen so that a subsample of full weight at 10 m
+gives 2,621 accumulator steps, of which the kernel's peak tap passes about 40%.
+With the beam weights the host then sets the brightness of a scene. A return at
+the far end (2,087 bins) gives about one step per subsample before the kernel,
+so it is lost after the kernel's truncation. That is 2,725 times weaker than at
+10 m, which matches the inverse square law.
+
+Shot cycle
+----------
+
+Render and drain share the banks, so they run one after the other. The front
+end of the next tile (tables, intensity and kernel, none of which touch the
+banks) fills while the drain runs: the top starts the next tile's reads a fixed
+number of cycles before the drain ends, so that its first bank read comes right
+after the last clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - 256 subsamples through the read-modify-write stage
+     - 256
+   * - last write lands
+     - 4
+   * - drain and clear 256 words
+     - 256
+   * - last clear lands, hand-over to the next tile
+     - 8 at most
+   * - shot cycle
+     - 524 at most, against 544
+
+The exact figure follows from the partition's timing constants (the interface
+document, Render partition ports) and is measured by the testbench's sustained
+workload (see Verification). The next tile loads into the other half of each
+tile buffer meanwhile, which takes 512 cycles at the full feed rate, so the feed
+never sets the pace. Playback takes 512 cycles a shot, and a trigger that comes
+2,048 samples or more after the previous one starts on time even while the
+previous shot is still playing, because the two playback engines can each hold
+one shot.
+
+After a core reset each partition writes zero to every word of its four banks
+(256 cycles with ``busy`` high), because nothing else clears them after
+power-up, a reset in mid-shot or scan shift. No render starts until that is
+done.
+
+Pairing shots with triggers
+---------------------------
+
+A stimulator must play each shot at its own laser trigger. The design keeps
+the pairing by order. Every tile slot that the feed closes, good or lost,
+becomes a shot, and a lost slot is played as an all-zero shot. Every trigger
+consumes exactly one shot: a trigger that is refused for spacing, or that
+finds no complete shot, drops the shot it would have played as soon as that
+shot completes. One bad tile or one missed trigger then costs one waveform and
+no later shot is shifted. The rules are given exactly in the interface
+document (Shots and triggers).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - core_clk
+     - ``core_clk``
+     - 6.666 ns (150 MHz, the DAC rate over four)
+     - 40 ns
+   * - ring_clk
+     - ``ring_clk``
+     - 50 ns (20 MHz), asynchronous to core_clk
+     - 40 ns
+
+Setup uncertainty is 0.2 ns and hold uncertainty 0.05 ns, with 5% OCV derates
+early and late. In func, ``scan_en`` and ``test_mode`` are 0; in shift both are
+1. Scan is full and muxed, one set of chains per clock domain: four chains in
+each partition, three core chains and one ring chain at the top. Clock gates
+are ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on the test enable.
+
+``core_rst_n`` and ``ring_rst_n`` assert asynchronously and release through a
+reset synchronizer in their own domain. The core synchronizer has a third flop,
+also cleared asynchronously by ``core_rst_n``, and its ``test_mode`` bypass mux
+comes after that flop, so no scan flop ever drives a reset. The mux output feeds
+the top's core logic and every partition's ``core_rst_n``, so the four
+partitions leave reset in the same cycle. The only clock-domain crossings are
+between the ring node and the register file, and the core reset into the ring
+domain. Reset lengths and what each reset alone does are in the interface
+document (Resets).
+
+Clock plan
+----------
+
+One latency at the partition's ``core_clk`` pin holds for all four instances,
+because they are copies of one layout and the top delivers the four pins within
+50 ps of each other. Registers of both levels then share one mean arrival, and
+every port budget counts from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first target (slow corner)
+     - requirement
+   * - partition pin to register mean
+     - 1.6 ns
+     - one value for all four
+   * - subsystem pin to register mean
+     - 3.5 ns
+     - insertion 5.1 ns at most
+   * - SRAM clock pins, both levels
+     - 0.40 ns before the register mean
+     - inside the skew figure
+   * - spread of all sinks
+     - 0.55 ns
+     - skew 0.7 ns at most
+
+The SRAM clocks run early on purpose. The macros' clock-to-output is 5.15 to
+5.40 ns at the slow corner, so the read path needs the room. Their hold
+times are large: DIN needs 1.03 ns at the slow corner and 0.41 ns at the fast
+one, the address 0.85 and 0.34 ns. With the SRAM clock 0.40 ns early and about
+0.24 ns of clock-to-output on the driving flop, each DIN bit still needs about
+0.44 ns of delay at the slow corner, which is about one delay cell. For the
+1,344 SRAM data and address inputs of both levels that is about 21,400 um2, or
+0.9% of the cell area, and the 2% hold-buffer target carries it. The remaining
+1.1% covers the drain bus, the tile and configuration inputs and scan shift.
+
+The top's tile-read registers for partition p hang on the same top branch as
+that partition's clock pin, so OCV acts only below the branch point. The drain
+bus has no such shared branch, so the partition's output budget states a
+minimum as well as a maximum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition port budget
+     - least
+     - most
+   * - inputs, after the mean clock arrival
+     - 0.2 ns
+     - 2.5 ns
+   * - outputs, before the next mean arrival
+     - 0.2 ns
+     - 3.0 ns
+
+These are the first budgets. The measured arrivals of every corner replace
+them once the clock trees are built and flat timing has confirmed them.
+
+Floorplan
+---------
+
+The die is a landscape 1.5:1 rectangle, first estimate 3,230 x 2,150 um
+(6.94 mm2, against the 7 mm2 limit). The top's macro rows set its width: four
+784.5 um buffers abreast with about 20 um between them.
+
+::
+
+                 north: scene_*, core_clk, core_rst_n, scan_*, test_mode
+          +------------+------------+------------+------------+
+          |    TB0     |    TB1     |    TB2     |    TB3     |  tile buffers, pins south
+   ring_* | ring node, writer, tile-read registers, shot queue  |  north band
+          +------------+------------+------------+------------+
+          |  u_part0   |  u_part1   |  u_part2   |  u_part3   |  four columns, all R0,
+          |            |            |            |            |  25 um channels between
+          +------------+------------+------------+------------+
+          | drain registers, pairwise sums, final sum, playback |  south band
+          |    PB0     |    PB1     |    PB2     |    PB3     |  playback buffers, pins north
+          +------------+------------+------------+------------+
+                 south: dac_*, trig_*
+
+The data runs north to south. Each tile buffer sits directly above its
+partition, with its pin edge facing the north band. Scene pins reach the band
+through a gap in the buffer row. The four partitions stand in a row, about
+785 x 1,650 um each, all in R0. Their drain buses leave their south edges into
+the south band, where u_part0 and u_part1 are summed between them, u_part2 and
+u_part3 likewise, and the two halves at the centre, each step registered. The
+playback buffers face the south band, and the DAC and trigger pins reach it
+through a gap in their row. Control between the bands is a few dozen nets in
+the channels or on TopMetal1. Macros are placed R0 or MX with their pin edge
+toward the logic that uses them, never rotated by 90 degrees. Inside a
+partition the banks stand in two facing pairs, each pair sharing one
+read-modify-write band, south of the front end and pushed to one side to leave
+a routing corridor about 80 um wide. The as-built floorplan is in the floorplan
+document (PAOLA-LWR floorplan).
+
+A first area check for a partition: 28,000 cells with one flop in six give
+4,700 scan flops at 63.5 um2 and 23,300 gates at about 10 um2, 0.53 mm2, and
+about 0.61 mm2 after the trees and repair. The partition's 1.30 mm2 less
+0.43 mm2 of macros and halos leaves 0.87 mm2, which is 70%. The outline is
+fixed at RTL freeze from the placed areas.
+
+Power and routing
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signals
+     - grid
+     - supply pins
+     - IR drop share
+   * - render_part
+     - Metal1 to Metal5
+     - Metal1 rails, Metal5 straps (also across the SRAMs' Metal4 pins),
+       TopMetal1 straps
+     - TopMetal1
+     - 2.0%
+   * - paola_lwr
+     - Metal1 to TopMetal1 (over partitions between their straps)
+     - Metal1 rails, Metal5 and TopMetal1 in the bands, TopMetal2 straps
+       joined to the partitions' TopMetal1 pins
+     - TopMetal2
+     - 1.0%
+
+The 3% static drop is shared so that the two levels' drops add up to it.
+TopMetal2 lines wider than 5 um keep 5 um from their neighbours wherever they
+run side by side for more than 50 um (the kit's rule TM2.bR). The grid stays
+within the technology LEF's DC current limits.
+
+Size
+----
+
+KERNEL_TAPS is the sizing parameter, odd, 3 to 7, set in ``render_pkg`` and
+never overridden at instantiation. The estimates are about 28,000 cells per
+partition at seven taps and 20,000 at the top. The first synthesis counts and
+the value chosen from them are recorded in the synthesis run record
+(runs/synthesis.rst).
+
+Verification
+------------
+
+The reference model (``tb/paola_model_pkg.sv``) implements the interface
+document bit for bit and was written before the RTL. The top-level testbench
+(``tb/paola_tb.sv``) is self-checking, compares every DAC sample of its checked
+runs against the model, and has one run for each group of hazards below. The
+partition is tested where it stands, by the top's testbench.
+
+- Subsamples one to four cycles apart that hit the same word, in every bank,
+  with an assertion in the bank wrapper that no word is read and written on
+  one edge, and a flat wall at range 400.3 bins.
+- The first shot after power-up, after a core reset in mid-render and after
+  one in mid-drain.
+- Saturation of an accumulator bin, of the four-way sum and of the DAC code,
+  and contributions clipped at bins 0 and 2,047.
+- The next tile's first bank access right after the last clear.
+- Feed stalls and bursts against the alternating tile buffer slots, an early
+  and a missing ``scene_last``, and core resets at several beat positions,
+  each followed by two good tiles.
+- A trigger with no shot ready, triggers 2,047 and 2,048 samples apart, a
+  trigger during the previous shot's playback, and every lane.
+- Ring accesses at every phase of ring_clk against core_clk, ring accesses
+  while the core is in reset, each reset alone and together in mid-traffic at
+  its minimum length, and an access in the first cycle after each reset ends.
+- Two copies of the block on one ring (``tests/ring_pair``).
+
+The sustained workload keeps the feed full and triggers each shot as soon as
+``dac_shot_ready`` is high and the spacing allows. It prints
+``FIGURE cycles_per_shot N``, the largest interval between consecutive
+triggers once the pipeline is full, which must be at most 544.
