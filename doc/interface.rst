@@ -208,7 +208,7 @@ are the stored bit patterns; ``>>`` truncates.
      - U(12,5), 40 to 2,087.97 bins, never zero
    * - square
      - Q = D x D
-     - U(24,10), 34 bits
+     - U(23,10), 33 bits
    * - normalise
      - p = position of the leading one of Q (20 to 32); M = Q >> (p - 15);
        e = p - 10, so that Q / 2^10 = (M / 2^15) x 2^e
@@ -230,9 +230,10 @@ are the stored bit patterns; ``>>`` truncates.
      - U(12,4)
 
 The intensity is therefore W x rho x c x 2^22 / (R + 40)^2 in units of one
-accumulator step, with four fraction bits. A subsample of full weight,
-reflectance and cosine at 10 m (R = 0) gives I of about 2,621.4 before the
-kernel, and one at 24 m (R = 56) a quarter of that at 12 m (R = 8).
+accumulator step, with four fraction bits. A subsample with weight,
+reflectance and cosine at their largest code (255/256) at 10 m (R = 0) gives
+I = 41,451/16, about 2,590.7, before the kernel, and one at 24 m (R = 56) a
+quarter of that at 12 m (R = 8).
 
 The kernel spreads I over KERNEL_TAPS = T bins (T is odd, 3 to 7; the value in
 this build is given in the specification). The integer bin is b = R[15:5] and

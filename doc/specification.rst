@@ -129,8 +129,8 @@ Point, Unsigned Integer Conversion).
      - U(12,5), exact
    * - D^2
      - 1,600 to 4.36 x 10^6
-     - 23 (24 kept)
-     - U(24,10), exact
+     - 23
+     - U(23,10), exact
    * - mantissa m of D^2
      - 1 to 2
      - 1
@@ -175,7 +175,7 @@ shift of the product with W x rho x c, so the intensity keeps its 16 bits of
 precision over the whole distance range.
 
 The intensity scale 2^22 was chosen so that a subsample of full weight at 10 m
-gives 2,621 accumulator steps, of which the kernel's peak tap passes about 40%.
+gives about 2,600 accumulator steps, of which the kernel's peak tap passes about 40%.
 With the beam weights the host then sets the brightness of a scene. A return at
 the far end (2,087 bins) gives about one step per subsample before the kernel,
 so it is lost after the kernel's truncation. That is 2,725 times weaker than at

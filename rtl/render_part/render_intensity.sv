@@ -1,0 +1,192 @@
+// Intensity pipeline: I = W x rho x c x 2^22 / (R + 40 bins)^2, with the
+// reciprocal of the squared distance normalised, seeded from the table and
+// refined by one Newton-Raphson step. A subsample enters every cycle and its
+// intensity leaves 11 edges later. Each 16-bit product is split in two
+// stages, byte-wise partial products first and their sum after.
+module render_intensity (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic [15:0] in_range,
+  input  logic [7:0]  in_reflectance,
+  input  logic [7:0]  in_cosine,
+  input  logic [7:0]  in_weight,
+  output logic [4:0]  seed_index,
+  input  logic [15:0] seed,
+  output logic [3:0]  next_phase,
+  output logic        out_valid,
+  output logic [15:0] out_intensity,
+  output logic [10:0] out_bin
+);
+
+  // Stages 2 to 12; the range keeps its bin and phase, R[15:1]
+  logic [12:2]       valid;
+  logic [14:0]       range_pipe    [2:12];
+  logic [15:0]       product2_pipe [3:9];
+  logic [3:0]        shift_pipe    [5:11];
+  logic [15:0]       seed_pipe     [5:7];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[11:2], in_valid};
+    end
+  end
+
+  // Stage 2: P1 = W x rho, D = R + 40 x 32
+  logic [15:0] product1;
+  logic [16:0] distance;
+  logic [7:0]  cosine;
+
+  always_ff @(posedge clk) begin
+    product1 <= in_weight * in_reflectance;
+    distance <= {1'b0, in_range} + 17'd1280;
+    cosine   <= in_cosine;
+  end
+
+  // Stage 3: P2 = (P1 x c) >> 8, partial squares of D split at bit 9
+  logic [23:0] product2_full;
+  logic [15:0] square_high;
+  logic [16:0] square_cross;
+  logic [17:0] square_low;
+
+  assign product2_full = product1 * cosine;
+
+  always_ff @(posedge clk) begin
+    square_high  <= distance[16:9] * distance[16:9];
+    square_cross <= distance[16:9] * distance[8:0];
+    square_low   <= distance[8:0] * distance[8:0];
+  end
+
+  // Stage 4: Q = D x D, below 2^33
+  logic [32:0] square;
+
+  always_ff @(posedge clk) begin
+    square <= {square_high[14:0], 18'b0} + {6'b0, square_cross, 10'b0} + {15'b0, square_low};
+  end
+
+  // Stage 5: leading one p of Q (20 to 32), M = Q >> (p - 15), seed
+  logic [32:20] leading;
+  logic [14:0]  mantissa;
+  logic [3:0]   shift;
+  logic         higher;
+
+  always_comb begin
+    higher = 1'b0;
+    for (int i = 32; i >= 20; i--) begin
+      leading[i] = square[i] & ~higher;
+      higher     = higher | square[i];
+    end
+  end
+
+  always_comb begin
+    mantissa = '0;
+    shift    = '0;
+    for (int i = 20; i <= 32; i++) begin
+      mantissa = mantissa | ({15{leading[i]}} & square[i-1 -: 15]);
+      shift    = shift | ({4{leading[i]}} & 4'(i - 20));
+    end
+  end
+
+  assign seed_index = mantissa[14:10];
+
+  logic [14:0] mantissa_5;
+
+  always_ff @(posedge clk) begin
+    mantissa_5 <= mantissa;
+  end
+
+  // Stage 6: M x Y0 in byte halves of Y0
+  logic [15:0] mantissa_full;
+  logic [23:0] newton_high;
+  logic [23:0] newton_low;
+
+  assign mantissa_full = {1'b1, mantissa_5};
+
+  always_ff @(posedge clk) begin
+    newton_high <= mantissa_full * seed_pipe[5][15:8];
+    newton_low  <= mantissa_full * seed_pipe[5][7:0];
+  end
+
+  // Stage 7: U = 65536 - ((M x Y0) >> 15), or 0 below zero. We take
+  // (2^31 + 2^15 - 1 - M x Y0) >> 15, which is the same value, so the sum of
+  // the halves and the subtraction share one carry chain.
+  logic [32:0] newton_rest;
+  logic [16:0] correction;
+
+  assign newton_rest = 33'h0_8000_7FFF - {1'b0, newton_high, 8'b0} - {9'b0, newton_low};
+
+  always_ff @(posedge clk) begin
+    correction <= newton_rest[32] ? 17'd0 : newton_rest[31:15];
+  end
+
+  // Stage 8: Y0 x U in two parts of U
+  logic [24:0] refine_high;
+  logic [23:0] refine_low;
+
+  always_ff @(posedge clk) begin
+    refine_high <= seed_pipe[7] * correction[16:8];
+    refine_low  <= seed_pipe[7] * correction[7:0];
+  end
+
+  // Stage 9: Y1 = min(65535, (Y0 x U) >> 15)
+  logic [32:0] refine_product;
+  logic [15:0] reciprocal;
+
+  assign refine_product = {refine_high, 8'b0} + {9'b0, refine_low};
+
+  always_ff @(posedge clk) begin
+    reciprocal <= (|refine_product[32:31]) ? 16'hFFFF : refine_product[30:15];
+  end
+
+  // Stage 10: P2 x Y1 in byte halves of Y1
+  logic [23:0] intensity_high;
+  logic [23:0] intensity_low;
+
+  always_ff @(posedge clk) begin
+    intensity_high <= product2_pipe[9] * reciprocal[15:8];
+    intensity_low  <= product2_pipe[9] * reciprocal[7:0];
+  end
+
+  // Stage 11: full product
+  logic [31:0] intensity_product;
+
+  always_ff @(posedge clk) begin
+    intensity_product <= {intensity_high, 8'b0} + {8'b0, intensity_low};
+  end
+
+  // Stage 12: I = min(65535, product >> (e + 5)), e + 5 = 15 + shift
+  logic [31:0] intensity_shifted;
+
+  assign intensity_shifted = intensity_product >> (5'd15 + 5'(shift_pipe[11]));
+
+  always_ff @(posedge clk) begin
+    out_intensity <= (|intensity_shifted[31:16]) ? 16'hFFFF : intensity_shifted[15:0];
+  end
+
+  // Carried fields
+  always_ff @(posedge clk) begin
+    range_pipe[2]    <= in_range[15:1];
+    product2_pipe[3] <= product2_full[23:8];
+    shift_pipe[5]    <= shift;
+    seed_pipe[5]     <= seed;
+    for (int s = 3; s <= 12; s++) begin
+      range_pipe[s] <= range_pipe[s-1];
+    end
+    for (int s = 4; s <= 9; s++) begin
+      product2_pipe[s] <= product2_pipe[s-1];
+    end
+    for (int s = 6; s <= 11; s++) begin
+      shift_pipe[s] <= shift_pipe[s-1];
+    end
+    for (int s = 6; s <= 7; s++) begin
+      seed_pipe[s] <= seed_pipe[s-1];
+    end
+  end
+
+  assign next_phase = range_pipe[11][3:0];
+  assign out_valid  = valid[12];
+  assign out_bin    = range_pipe[12][14:4];
+
+endmodule
