@@ -1,0 +1,351 @@
+Floorplan
+=========
+
+PAOLA-LWR is laid out in two levels. The partition ``render_part`` is placed
+once and used four times at the top ``paola_lwr``, where the four copies
+stand side by side in R0 between a north band, fed from the north edge, and a
+south band, which drives the DAC pins on the south edge. Data runs north to
+south at both levels. This page gives the floorplan as it is built by the
+scripts in ``flow/`` and the numbers behind it. The runs that settled it are
+recorded in ``runs/render_part_placement.rst`` and
+``runs/paola_lwr_placement.rst``.
+
+Coordinates are in micrometres from the lower left corner of the die. Rows
+are 3.78 um high and sites 0.48 um wide, so every size below is a whole
+number of rows and sites. Metal1 to Metal5 have their tracks on the cells'
+grid, 0.48 um in x and 0.42 um in y.
+
+Render partition
+----------------
+
+.. image:: render_part_placed.png
+   :width: 260px
+
+The picture shows the placed partition with the supply layers hidden. North
+is up. The front end fills the north half, the four banks stand on the east
+side of the lower half, and the three shaded strips are the bands that hold
+the banks' own logic and the drain registers. The dark strip west of the
+banks is the routing corridor.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 785.28 x 1534.68 um (1.205 mm2)
+   * - core
+     - 0.96 to 784.32 in x, 3.78 to 1530.90 in y (1632 sites by 404 rows)
+   * - macros
+     - four RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97 um, 0.385 mm2
+   * - rows after the cuts
+     - 0.699 mm2
+   * - placed cells
+     - 0.460 mm2 (26,566 cells with scan flops, ties and repair buffers)
+   * - utilization
+     - 65.8% of the rows
+   * - signal layers
+     - Metal2 to Metal5
+
+The width comes from the top, which holds four partitions and three 24.96 um
+channels in a die of 3230.4 um. A bank is 702.83 um wide, so the core leaves
+a corridor of 80.5 um beside it. The height is set by the utilization target.
+With the first synthesis netlist (19,683 cells, 4,048 flops) the placed cell
+area is 0.460 mm2, so 66% needs 0.697 mm2 of rows. The bank stack and the
+corridor take a fixed share, and the front end gets the rest: 30 rows fewer
+than the planned 1,648 um, which gives 1,534.68 um. The netlist is about 30%
+smaller than the planned 28,000 cells, so the partition is shorter than the
+plan, and the top's die follows.
+
+Utilization is the area of the standard cells over the area of the rows,
+which already leaves out the macros, their halos and the corridor.
+
+Banks and bands
+~~~~~~~~~~~~~~~
+
+The banks are found by their master and placed flush with the east core
+edge at x = 81.49, bank 0 to the north. They stand in two facing pairs, so
+that each pair shares one read-modify-write band between its pin edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the south
+     - y (um)
+     - orientation
+     - pins face
+   * - drain band
+     - 3.78 to 54.26
+     -
+     -
+   * - ``g_bank[3]``
+     - 64.26 to 201.23
+     - MX
+     - north, band B
+   * - band B
+     - 211.23 to 303.74
+     -
+     -
+   * - ``g_bank[2]``
+     - 313.74 to 450.71
+     - R0
+     - south, band B
+   * - ``g_bank[1]``
+     - 472.50 to 609.47
+     - MX
+     - north, band A
+   * - band A
+     - 619.47 to 711.98
+     -
+     -
+   * - ``g_bank[0]``
+     - 721.98 to 858.95
+     - R0
+     - south, band A
+   * - front end
+     - 868.95 to 1530.90
+     -
+     -
+
+Every bank has a halo of 10 um on its free sides. The rows are cut 10 um
+above and below each bank and over the whole width of the corridor, so the
+corridor holds no rows, no rails and no via stacks. Metal2 and Metal4 in the
+corridor are the only way past the banks, because the banks block Metal1 to
+Metal4 and the partition routes only up to Metal5, which runs east-west.
+
+Each band is a placement region. A band holds every register of its banks'
+hierarchy (``g_bank[k].``) and every logic cell whose outputs reach only
+those registers or the bank itself, which includes the tie cells of the
+macro's unused inputs. The drain band holds the drain output registers and
+their clock gate. The read-issue registers (``issue_*``, ``read_enable``,
+``read_addr``) stay with the front end, because the steering logic runs
+straight into their address compare, and the way round the corridor to band
+B is over 1.5 mm. The placer keeps every other cell out of the bands, so the
+front end cannot spill into them.
+
+The scan enable and the core reset fan out to every band. After global
+placement each band gets one buffer of its own (``scan_en_band_a`` and so
+on), placed at the middle of its loads, and the front end gets one too, so
+the repair builds each tree inside its band and a single net per band runs
+through the corridor.
+
+Pins
+~~~~
+
+All pins are on Metal4, at least two tracks apart. The clock sits at the
+middle of the north edge (x = 392.64), where the top's tree reaches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - span (um)
+     - ports
+   * - north
+     - 120 to 660
+     - ``core_clk``, ``core_rst_n``, ``part_id``, ``tile_*``,
+       ``drain_start``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``,
+       ``cfg_wdata``, ``scan_en``, ``test_mode``, ``scan_in``
+   * - south
+     - 10 to 420
+     - ``drain_valid``, ``drain_data``, ``busy``, ``cfg_rvalid``,
+       ``cfg_rdata``, ``scan_out``
+
+Every bus keeps its bits together and in order. The south pins sit towards
+the west, below the corridor, because the drain data reaches the south edge
+through it.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+   * - Metal1
+     - rails of 0.44 um along the rows
+   * - Metal5
+     - over each bank only: straps of 2 um every 14 um (offset 8 um),
+       across its Metal4 supply pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+   * - TopMetal1
+     - straps of 4 um every 60 um (offset 20 um) over the whole core, joined
+       to the rails and to the banks' Metal5; these are the supply pins
+
+Metal5 stays out of the core grid. A Metal5 strap blocks the via stacks from
+the rails to TopMetal1 for about 8 um on either side and leaves those rails
+unconnected, which the grid generator refused. The banks' grid has a halo of
+2 um, inside the rows' keep-out of 10 um, because with the full halo the
+first rail beside each bank lost its via stacks.
+
+Scan
+~~~~
+
+After the pins are placed, every flop is rebuilt on its scan twin in the kit
+(``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``, ``dfrbpq_2``, ``dfrbp_1`` and
+``dfrbp_2`` likewise). SCE joins ``scan_en``. SCD takes the flop's own Q until
+the chains are stitched after the first global placement, so shift holds each
+flop and no tie cells are added. In the partition 4,048 flops are swapped.
+
+Top level
+---------
+
+.. image:: paola_lwr_placed.png
+   :width: 570px
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 3230.40 x 2037.42 um (6.58 mm2, 1.59 to 1)
+   * - core
+     - 4.80 to 3225.60 in x, 3.78 to 2033.64 in y (6710 sites by 537 rows)
+   * - partitions
+     - four at x = 7.20, 817.44, 1627.68 and 2437.92, y = 253.26, all R0
+   * - channels
+     - 24.96 um between the partitions
+   * - tile buffers
+     - four RM_IHPSG13_1P_256x64_c2_bm_bist, R0, at y = 1911.08
+   * - playback buffers
+     - four of the same, MX, at y = 7.56
+   * - south band
+     - 126.34 to 253.26 (127 um)
+   * - north band
+     - 1787.94 to 1911.08 (123 um)
+   * - rows after the cuts
+     - 0.645 mm2
+   * - placed cells
+     - 0.217 mm2 (10,513 cells), 33.6% of the rows
+   * - signal layers
+     - Metal2 to TopMetal1
+
+The width is set by the macro rows. Four buffers of 784.48 um with two side
+gaps of 10 um and a middle gap of 60 um take 3217.9 um, and 6.24 um remain
+on each side. The partitions' x positions are on the 0.48 um site grid, and
+each partition stands within 18 um of the buffer above it. The height is the
+partition, both bands and both macro rows with their halos. The die keeps
+the planned width, and its height follows the shorter partition, so it is
+6.58 mm2 at 1.59 to 1 instead of the planned 6.94 mm2 at 1.5 to 1. Keeping
+1.5 to 1 would need 116 um more of band height that nothing fills. The top's
+own netlist has 6,181 cells against the planned 20,000, so the bands are a
+third full.
+
+Macros
+~~~~~~
+
+The partitions are found by master and placed in name order from the west.
+The buffers are found by master, and a tile buffer is told from a playback
+buffer by its read data: a buffer whose DOUT reaches a partition within three
+cells is the tile buffer of that partition and goes above it, in R0 with its
+pins facing the north band. The others are playback buffers and go to the
+south row in name order, in MX with their pins facing the south band. Every
+macro has a halo of 10 um. The rows stop 30 um short of a macro's sides and
+10 um short of its top and bottom, so the channels and the gaps in the macro
+rows hold no rows.
+
+The registers behind each buffer's DOUT are held in a strip 15.12 um deep in
+front of its pins. A read takes up to 5.6 ns of the cycle, and without the
+strip the placer drew the playback read registers 800 um towards the
+playback logic.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - span (um)
+     - layers
+     - ports
+   * - north
+     - 1545 to 1685
+     - Metal2, Metal4
+     - ``core_clk`` at x = 1615.2, ``core_rst_n``, ``scene_*``,
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - south
+     - 1565 to 1665
+     - Metal2, Metal4
+     - ``trig_*``, ``dac_*``
+   * - west
+     - 1795 to 1900
+     - Metal3
+     - ``ring_*``
+
+The north and south spans lie over the 60 um gaps in the middle of the macro
+rows, through which the scene and the DAC buses reach their bands.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+   * - Metal1
+     - rails of 0.44 um along the rows of the bands
+   * - Metal5
+     - over each buffer: straps of 2 um every 14 um across its Metal4
+       supply pins
+   * - TopMetal1
+     - straps of 4 um every 60 um (offset 20 um) in the bands and over the
+       buffers; the grid generator leaves them out over the partitions,
+       whose own TopMetal1 straps are their supply pins
+   * - TopMetal2
+     - straps of 10 um, VDD and VSS 40 um apart, every 100 um (offset 20 um),
+       over the whole die; these are the chip's supply pins, and they join
+       the partitions' TopMetal1 pins through a grid that holds only the
+       TopMetal1 to TopMetal2 vias
+
+The TopMetal2 straps are wider than 5 um and keep 40 um from each other, far
+more than the 5 um that the kit asks for wherever such lines run side by side
+for over 50 um. The offset keeps every TopMetal2 strap clear of the
+partitions' top and bottom edges.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+The top reads the partition as an abstract LEF and a timing model of each
+corner, both written from the placed partition into
+``build/render_part/views/``. The LEF blocks Metal1 to Metal5 over the whole
+partition and keeps TopMetal1 free but for the supply pins, so the top can
+route over the partitions between the straps. Each timing model is written
+in a session with that corner alone, from the functional SDC with
+``PORT_DRIVERS=0``, which leaves out the drivers that would otherwise count
+into every arc.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` reads a placed DEF and holds it to the flow's
+settings. It fails on any of these:
+
+- a macro in another orientation than R0 or MX, outside the die, not fixed,
+  or overlapping another macro;
+- an SRAM with no rows within its halo plus 20 um in front of its pin edge;
+- a supply pin of a macro or cell that is not on a supply net of its kind;
+- a bank or buffer without a Metal5 strap of each net over it, or a
+  partition without TopMetal2 straps over it;
+- a row or a cell inside a macro's halo;
+- utilization outside 0.60 to 0.70 for the partition, or above 0.70 at the
+  top;
+- a pin on another edge than the settings give, or ``core_clk`` more than
+  10 um from the middle of the north edge;
+- a flop left without its scan twin, or a scan flop whose SCE does not lead
+  back to ``scan_en`` through buffers;
+- signal layers, pins or wires above the ``top_layer`` of the level's locked
+  limits.
+
+``make check-floorplan-LEVEL`` runs it on the placed level, and
+``make check-floorplan-selftest`` runs it on a copy of the partition's DEF
+with banks turned by 90 degrees and ``VDDARRAY!`` left open, where it must
+fail.

@@ -1,0 +1,88 @@
+# paola_lwr layout settings
+
+# Views
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set partition_views $::env(PARTITION_VIEWS)
+set lef_files [list \
+  $platform/lef/sg13g2_tech.lef \
+  $platform/lef/sg13g2_stdcell.lef \
+  $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $partition_views/render_part.lef]
+set lib_files [list \
+  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $partition_views/render_part_slow.lib]
+set rc_script $platform/setRC.tcl
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Floorplan
+# 6710 sites by 537 rows of core inside a 3230.4 x 2037.42 um die (6.58 mm2).
+set site CoreSite
+set die_area  {0 0 3230.40 2037.42}
+set core_area {4.80 3.78 3225.60 2033.64}
+set signal_layers Metal2-TopMetal1
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Partitions
+# Four columns in R0 with 24.96 um channels, centred on the die. The south
+# band is 127 um and the north band 123 um tall between the macro rows.
+set partition_master render_part
+set partition_x {7.20 817.44 1627.68 2437.92}
+set partition_y 253.26
+set partition_halo 10.0
+
+# Buffers
+# Tile buffers (R0, pins south) and playback buffers (MX, pins north) stand
+# in rows of four with 10 um side gaps and a 60 um gap at the middle, where
+# the scene and DAC pins come through.
+set buffer_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set buffer_x {6.24 800.72 1645.20 2439.68}
+set tile_row_y 1911.08
+set playback_row_y 7.56
+set buffer_halo 10.0
+# Rows end 30 um from a macro's side, which empties the channels and gaps.
+set row_cut_x 30.0
+
+# Pins
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layer_horizontal Metal3
+set north_pins {core_rst_n scene_* scan_en test_mode scan_in* scan_out*}
+set south_pins {trig_* dac_*}
+set west_pins {ring_*}
+set north_span {1545 1685}
+set south_span {1565 1665}
+set west_span {1795 1900}
+
+# Power grid
+set rail_width 0.44
+set tm1_strap {4.0 60.0 20.0}
+set tm2_strap {10.0 100.0 20.0 40.0}
+set sram_m5_strap {2.0 14.0 8.0}
+set buffer_grid_halo 2.0
+
+# Scan
+set scan_enable_port scan_en
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# Placement
+set place_density 0.65
+set read_strip_height 15.12
+
+# Pictures
+set image_resolution 6.0
+set image_hidden_layers {Metal5 TopMetal1 TopMetal2}
+
+# Checks
+# The top's own cells are about a third of the plan, so only the upper limit
+# of utilization binds for now.
+set limits_file signoff/paola_lwr.limits.toml
+set utilization_limits {0.0 0.70}
+set bottom_pin_masters [list $buffer_master]
+set macro_halos [dict create $buffer_master $buffer_halo $partition_master $partition_halo]
+set macro_grid_layers [dict create $buffer_master Metal5 $partition_master TopMetal2]
+set pin_sides [list north [concat core_clk $north_pins] south $south_pins west $west_pins]

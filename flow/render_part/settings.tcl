@@ -1,0 +1,87 @@
+# render_part layout settings
+
+# Views
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set lef_files [list \
+  $platform/lef/sg13g2_tech.lef \
+  $platform/lef/sg13g2_stdcell.lef \
+  $sram_kit/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef]
+set lib_files [list \
+  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_kit/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+set rc_script $platform/setRC.tcl
+set corner_libs [dict create]
+foreach {corner stdcell sram} {
+  slow slow_1p08V_125C slow_1p08V_125C
+  typ  typ_1p20V_25C   typ_1p20V_25C
+  fast fast_1p32V_m40C fast_1p32V_m55C
+} {
+  dict set corner_libs $corner [list \
+    $platform/lib/sg13g2_stdcell_$stdcell.lib \
+    $sram_kit/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram.lib]
+}
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Floorplan
+# 1632 sites by 404 rows of core, with a small margin for the edge pins.
+set site CoreSite
+set die_area  {0 0 785.28 1534.68}
+set core_area {0.96 3.78 784.32 1530.90}
+set signal_layers Metal2-Metal5
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Macros
+set bank_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set bank_halo 10.0
+# From the south edge: drain band, bank pair B (band B between), bank pair A
+# (band A between), front end. Banks sit flush with the east core edge, so
+# the corridor along the west edge is 80.5 um wide.
+set bank_x 81.49
+set bank_rows {
+  {64.26 MX}
+  {313.74 R0}
+  {472.50 MX}
+  {721.98 R0}
+}
+
+# Pins
+set pin_layer Metal4
+set north_inputs {core_rst_n part_id* tile_* drain_start cfg_valid cfg_write cfg_addr* cfg_wdata* scan_en test_mode scan_in*}
+set south_outputs {drain_valid drain_data* busy cfg_rvalid cfg_rdata* scan_out*}
+set north_span {120 660}
+set south_span {10 420}
+
+# Power grid
+set rail_width 0.44
+set tm1_strap {4.0 60.0 20.0}
+set sram_m5_strap {2.0 14.0 8.0}
+set bank_grid_halo 2.0
+
+# Scan
+set scan_enable_port scan_en
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# Placement
+set place_density 0.70
+set band_exceptions {*.u_bank.issue_* *.u_bank.read_enable* *.u_bank.read_addr*}
+set drain_owners {u_drain.drain_data u_drain.drain_valid u_drain.u_drain_gate}
+set band_trunk_ports {scan_en core_rst_n}
+set trunk_buffer sg13g2_buf_16
+
+# Pictures
+set image_resolution 3.0
+set image_hidden_layers {Metal5 TopMetal1 TopMetal2}
+
+# Checks
+set limits_file signoff/render_part.limits.toml
+set utilization_limits {0.60 0.70}
+set bottom_pin_masters [list $bank_master]
+set macro_halos [dict create $bank_master $bank_halo]
+set macro_grid_layers [dict create $bank_master Metal5]
+set pin_sides [list north [concat core_clk $north_inputs] south $south_outputs]

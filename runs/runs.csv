@@ -1,0 +1,7 @@
+level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization,notes
+render_part,trial_free,f6e1c9d,place,-0.039,-0.229,-0.546,711,,1294204,0.523,own synthesis of the RTL; 785.28 x 1648.08 outline; no bands; corridor with rows; overflow from the congestion report
+render_part,trial_bands_issue_in_band,f6e1c9d,place,-5.660,-241.221,-0.594,10267,,1294204,0.554,own synthesis; issue stage in the bands; kernel to issue compare round the corridor; overflow from the congestion report
+render_part,free_66,f6e1c9d,place,-1.118,-11.589,-0.668,4985,,1205154,0.628,785.28 x 1534.68; corridor without rows; no bands; 2805 edges over adjusted capacity
+render_part,place_1,f6e1c9d,place,-0.197,-1.774,-0.670,1643,,1205154,0.658,bands and trunks; 1034 edges over adjusted capacity with free tracks; corridor nets 265/211/214/157
+paola_lwr,free,f6e1c9d,place,-0.408,-6.427,-0.681,1154,,6581682,0.337,3230.40 x 2037.42; playback read registers 800 um from DOUT; overflow from the congestion report
+paola_lwr,place_1,f6e1c9d,place,-1.261,-1.266,-0.662,4938,,6581682,0.336,read strips; one endpoint: register file read of partition cfg_rdata; 3171 edges over adjusted capacity with free tracks
