@@ -1,0 +1,162 @@
+PAOLA-LWR design review
+=======================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and who reported only faults that they could show
+with a failing case. A second reading of the plan later added three cases
+(R2-1 to R2-3). The table keeps each finding with the fix and the test or run
+that covers it. Bench runs are named by their ``+test`` plusarg
+(``tb/paola_tb.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A flat wall at range 400.3 puts every subsample on words 198 to 201.
+       Subsample i reads at edge e and writes at e+3, so from the fourth
+       subsample on each bank reads and writes one address on one edge, 253
+       times a tile. The macro has no conflict handling, and its behavioural
+       model hides the fault.
+     - serious
+     - The read is not issued when its address equals that of the write
+       landing on the same edge (decided a cycle early); the forwarded value
+       serves.
+     - Assertion in ``render_bank`` on every same-edge, same-address access,
+       active in every bench run; run ``hazards`` (flat wall, same-word hits
+       one to four subsamples apart in every bank).
+   * - DR-2
+     - A core reset at render cycle 100 leaves 100 subsamples in the banks,
+       and the first shot after reset includes them. After power-up the
+       array is random, and in scan shift the enables follow scan data.
+     - serious
+     - On leaving core reset each partition writes zero to all 256 words of
+       its four banks, with ``busy`` high, before any render.
+     - Runs ``power_up`` and ``core_reset`` (first shot after power-up, after
+       a mid-render and a mid-drain reset).
+   * - DR-3
+     - With the extra reset register after the ``test_mode`` bypass, it
+       becomes a scan flop; in shift every 0 through it resets the partitions
+       and chains 0 to 15 unload zeros.
+     - serious
+     - The retiming flop is part of the reset synchronizer wrapper, cleared
+       by ``core_rst_n``, with the bypass mux after it; the partition's reset
+       tree is driven directly by its ``core_rst_n``.
+     - ``paola_reset_sync``; the scan shift simulation through every chain of
+       the routed netlists follows with the chains.
+   * - DR-4
+     - With ``core_rst_n`` low for 10 us while the ring runs, a write frame
+       raises a request that nobody acknowledges, and it executes after the
+       reset. A read returns stale data with no way to say so.
+     - serious
+     - The core reset is synchronized into the ring domain and stops new
+       requests; each response carries a status (DONE, REFUSED, BUSY); the
+       read offset is sized for the longest round trip.
+     - Run ``resets`` (ring reads and writes during a core reset, then the
+       first access after it ends).
+   * - DR-5
+     - A core reset at beat 200 shifts the framing: host beats 201 to 511
+       become the writer's beats 0 to 310, and every later tile spans two
+       host tiles.
+     - serious
+     - A tile half is committed only when ``scene_last`` comes with beat
+       511; otherwise the slot is lost and counted, and the writer resumes at
+       beat 0 after the next ``scene_last``.
+     - Run ``framing`` (early and missing ``scene_last``, core resets at
+       several beat positions, each followed by two tiles checked against the
+       model).
+   * - DR-6
+     - With a latency of up to 10 cycles, bin b leaves 4L + b samples after
+       the trigger. Walls at 12 m and 24 m were scaled by 49 instead of 4,
+       and a wall at 10.0 m divided by zero.
+     - serious
+     - The latency is exactly 10 cycles, range is the waveform bin, and the
+       reciprocal is taken of (range + 40 bins) squared.
+     - Run ``model`` (walls at 10 m, 12 m and 24 m in the model, ratio 4);
+       run ``walls`` (the same walls through the design).
+   * - DR-7
+     - With a shot period of 516 to 524 cycles and shots that play for up
+       to 522 cycles after the trigger, triggering each shot on completion
+       lands the next trigger during playback, so an overrun rule that drops
+       or cuts the shot doubles the period or truncates waveforms.
+     - serious
+     - An overrun is a trigger less than 2,048 samples after the previous
+       one; otherwise the next shot starts on time while the previous one
+       finishes.
+     - Run ``triggers`` (2,047 and 2,048 samples apart, every lane); run
+       ``workload`` with no overrun counted.
+   * - DR-8
+     - A bench that polls status over the 20 MHz ring sees completion up to
+       75 core cycles late, so a 524-cycle design reads about 599 cycles per
+       shot.
+     - minor
+     - ``dac_shot_ready`` shows a complete shot waiting; the workload
+       triggers on it.
+     - Run ``workload`` (``FIGURE cycles_per_shot``).
+   * - DR-9
+     - Two 784.5 um buffers abreast in an 840 um spine fit only one per row,
+       and 390 to 460 north-south nets had about 440 tracks in two 28 um
+       strips.
+     - serious
+     - Four partition columns with a north band (tile buffers, each above its
+       partition) and a south band (sum, playback and its buffers); only the
+       scene and DAC buses cross a macro row, each through a gap.
+     - The first floorplan and placement of both levels, with the net counts
+       through each gap and the congestion (runs/).
+   * - DR-10
+     - The plan quoted the address hold (0.85 ns slow, 0.34 ns fast), but
+       DIN needs 1.03 and 0.41 ns; each DIN bit still needs about 0.44 ns of
+       delay at the slow corner, about 21,400 um2 for 1,344 inputs.
+     - serious
+     - The clock plan quotes DIN, books 0.9% of the 2% hold-buffer target for
+       SRAM inputs, hangs the tile-read registers on their partition's
+       branch, and gives partition outputs a minimum budget.
+     - Clock plan in the specification; the hold-buffer area is measured
+       after the first clock trees.
+   * - DR-11
+     - With mirrored partitions, banks appear as MY or R180 in the flat
+       layout and break the R0-or-MX rule.
+     - minor
+     - Resolved by DR-9: every partition stands in R0.
+     - The floorplan check (``scripts/check_floorplan.tcl``) in CI.
+   * - DR-12
+     - The first outline left 0.72 mm2 of cell room in a partition, which at
+       66% holds 28,000 cells only below about 3,700 flops.
+     - minor
+     - The partition area is derived from a flop count and Liberty areas,
+       and the outline is fixed at RTL freeze within 7 mm2.
+     - The first synthesis's flop count and area (runs/synthesis.rst) and
+       the placed utilization of each level.
+   * - R2-1
+     - Both copies of the block on the chip decode the same ring frames: a
+       write of channel 0's tables changes channel 1's, and on a read both
+       nodes write the same bytes.
+     - serious
+     - A static ``ring_node_id`` input, tied differently on each copy, is
+       compared with the frame header's node number.
+     - ``tests/ring_pair`` (two copies on one ring); run ``ring`` (frames
+       for another node pass unchanged).
+   * - R2-2
+     - A lost tile or an unserved trigger pairs every later waveform with the
+       wrong trigger, because playback always sends the oldest complete shot.
+     - serious
+     - Pairing by order: every closed tile slot becomes a shot (lost slots
+       play as all-zero shots) and every trigger consumes one shot, played
+       or dropped.
+     - Runs ``framing`` and ``triggers`` (lost slots, underruns and overruns
+       followed by checked shots at their own triggers).
+   * - R2-3
+     - A ring reset while the core samples a request clears the address and
+       data registers bit by bit, so the core can write a mixed value to a
+       mixed address; a core reset can clear read data while the ring
+       captures it.
+     - serious
+     - The crossing's address, write-data and read-data registers have no
+       reset and change only while the other side cannot be sampling them;
+       the reset minimum lengths include that time.
+     - Run ``resets`` (each reset in each cycle of a ring transfer).
