@@ -20,3 +20,21 @@ synth: $(addprefix synth-,$(LEVELS))
 equiv: $(addprefix equiv-,$(LEVELS))
 
 include tools/*.mk
+
+# Sign-off command: bench, early checks
+SIGNOFF_CHECKS ?= lock,design,bench
+.PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS)) ci
+
+$(addprefix bench-,$(LEVELS)): bench-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_CHECKS) --out build/signoff/$*.bench
+
+early-render_part: place-render_part
+	signoff run signoff/render_part.toml --early build/render_part/layout/place.def --out build/signoff/render_part.early
+
+early-paola_lwr: place-paola_lwr
+	signoff run signoff/paola_lwr.toml --early build/paola_lwr/layout/place.def --out build/signoff/paola_lwr.early
+
+# Continuous integration: the README's test command
+ci: synth equiv place-render_part views-render_part place-paola_lwr \
+    check-floorplan-render_part check-floorplan-paola_lwr check-floorplan-selftest \
+    early-render_part early-paola_lwr ring-pair ring-pair-selftest bench-render_part bench-paola_lwr
