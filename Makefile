@@ -22,7 +22,7 @@ equiv: $(addprefix equiv-,$(LEVELS))
 include tools/*.mk
 
 # Sign-off command: bench, early checks
-SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_CHECKS ?= lock,design,bench,mutants
 .PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS)) ci
 
 $(addprefix bench-,$(LEVELS)): bench-%:

@@ -28,8 +28,9 @@ that covers it. Bench runs are named by their ``+test`` plusarg
        landing on the same edge (decided a cycle early); the forwarded value
        serves.
      - Assertion in ``render_bank`` on every same-edge, same-address access,
-       active in every bench run; run ``hazards`` (flat wall, same-word hits
-       one to four subsamples apart in every bank).
+       active in every bench run; run ``model`` (flat wall at 400.3 bins) and
+       run ``arith`` (same-word hits one to four subsamples apart in every
+       bank, saturation, clipping, the hand-over after the last clear).
    * - DR-2
      - A core reset at render cycle 100 leaves 100 subsamples in the banks,
        and the first shot after reset includes them. After power-up the
@@ -37,8 +38,8 @@ that covers it. Bench runs are named by their ``+test`` plusarg
      - serious
      - On leaving core reset each partition writes zero to all 256 words of
        its four banks, with ``busy`` high, before any render.
-     - Runs ``power_up`` and ``core_reset`` (first shot after power-up, after
-       a mid-render and a mid-drain reset).
+     - Run ``reset`` (first shot after power-up, after a mid-render and a
+       mid-drain reset).
    * - DR-3
      - With the extra reset register after the ``test_mode`` bypass, it
        becomes a scan flop; in shift every 0 through it resets the partitions
@@ -57,8 +58,8 @@ that covers it. Bench runs are named by their ``+test`` plusarg
      - The core reset is synchronized into the ring domain and stops new
        requests; each response carries a status (DONE, REFUSED, BUSY); the
        read offset is sized for the longest round trip.
-     - Run ``resets`` (ring reads and writes during a core reset, then the
-       first access after it ends).
+     - Runs ``ring`` and ``reset`` (ring reads and writes during a core
+       reset, then the first access after it ends).
    * - DR-5
      - A core reset at beat 200 shifts the framing: host beats 201 to 511
        become the writer's beats 0 to 310, and every later tile spans two
@@ -67,7 +68,7 @@ that covers it. Bench runs are named by their ``+test`` plusarg
      - A tile half is committed only when ``scene_last`` comes with beat
        511; otherwise the slot is lost and counted, and the writer resumes at
        beat 0 after the next ``scene_last``.
-     - Run ``framing`` (early and missing ``scene_last``, core resets at
+     - Run ``feed`` (early and missing ``scene_last``, core resets at
        several beat positions, each followed by two tiles checked against the
        model).
    * - DR-6
@@ -77,8 +78,8 @@ that covers it. Bench runs are named by their ``+test`` plusarg
      - serious
      - The latency is exactly 10 cycles, range is the waveform bin, and the
        reciprocal is taken of (range + 40 bins) squared.
-     - Run ``model`` (walls at 10 m, 12 m and 24 m in the model, ratio 4);
-       run ``walls`` (the same walls through the design).
+     - Run ``model`` (walls at 10 m, 12 m and 24 m in the model, ratio 4,
+       then the same walls through the design).
    * - DR-7
      - With a shot period of 516 to 524 cycles and shots that play for up
        to 522 cycles after the trigger, triggering each shot on completion
@@ -88,7 +89,7 @@ that covers it. Bench runs are named by their ``+test`` plusarg
      - An overrun is a trigger less than 2,048 samples after the previous
        one; otherwise the next shot starts on time while the previous one
        finishes.
-     - Run ``triggers`` (2,047 and 2,048 samples apart, every lane); run
+     - Run ``trigger`` (2,047 and 2,048 samples apart, every lane); run
        ``workload`` with no overrun counted.
    * - DR-8
      - A bench that polls status over the 20 MHz ring sees completion up to
@@ -148,7 +149,7 @@ that covers it. Bench runs are named by their ``+test`` plusarg
      - Pairing by order: every closed tile slot becomes a shot (lost slots
        play as all-zero shots) and every trigger consumes one shot, played
        or dropped.
-     - Runs ``framing`` and ``triggers`` (lost slots, underruns and overruns
+     - Runs ``feed`` and ``trigger`` (lost slots, underruns and overruns
        followed by checked shots at their own triggers).
    * - R2-3
      - A ring reset while the core samples a request clears the address and
@@ -159,4 +160,4 @@ that covers it. Bench runs are named by their ``+test`` plusarg
      - The crossing's address, write-data and read-data registers have no
        reset and change only while the other side cannot be sampling them;
        the reset minimum lengths include that time.
-     - Run ``resets`` (each reset in each cycle of a ring transfer).
+     - Run ``reset`` (each reset in each cycle of a ring transfer).

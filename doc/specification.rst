@@ -401,10 +401,47 @@ Size
 ----
 
 KERNEL_TAPS is the sizing parameter, odd, 3 to 7, set in ``render_pkg`` and
-never overridden at instantiation. The estimates are about 28,000 cells per
-partition at seven taps and 20,000 at the top. The first synthesis counts and
-the value chosen from them are recorded in the synthesis run record
-(runs/synthesis.rst).
+never overridden at instantiation. The plan estimated about 28,000 cells per
+partition at seven taps and 20,000 at the top. The first synthesis (recorded
+in runs/synthesis.rst) gave these counts, without the SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - KERNEL_TAPS
+     - cells
+     - flops
+     - cell area (um2)
+   * - render_part
+     - 3
+     - 15,658
+     - 3,454
+     - 288,744
+   * - render_part
+     - 5
+     - 17,702
+     - 3,751
+     - 321,142
+   * - render_part
+     - 7
+     - 19,683
+     - 4,048
+     - 352,430
+   * - paola_lwr
+     -
+     - 6,181
+     - 2,277
+     - 148,668
+
+Seven taps come nearest the estimate, so KERNEL_TAPS is 7. Each two taps add
+only about 2,000 cells, so no legal value reaches 28,000, and nothing is padded
+to get there. The planned size is therefore corrected to about 20,000 cells
+per partition and 6,200 at the top, about 85,000 in all before scan, clock
+trees and repair. The partition's area check above, redone with these counts
+(4,048 scan flops at 63.5 um2 and 15,600 gates at about 10 um2, 0.41 mm2, and
+about 0.48 mm2 after the trees and repair), is what the first floorplan was
+sized from (PAOLA-LWR floorplan).
 
 Verification
 ------------

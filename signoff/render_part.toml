@@ -10,6 +10,10 @@ gds = "build/render_part/final/render_part.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The top's buffers, for the testbench that tests the partition where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/render_part_func.sdc"]

@@ -53,7 +53,8 @@ Open:
 - Mutants, coverage, scan stitching and the scan shift simulation, clock
   trees, routing, GDS, the full sign-off run, flat timing and the project's
   own measurements.
-- signoff/pending lists what the sign-off command still fails on.
+- No full sign-off run has been made yet, so signoff/pending does not exist
+  yet; the first run on a routed layout will list each miss there.
 
 ## Using the repository
 
@@ -69,7 +70,7 @@ The test command, which CI runs from `.ci/run`, is
 It synthesizes both levels, proves each netlist equal to its RTL, places both
 levels, runs the floorplan check (and its self-test on a bad input), the early
 sign-off of each level, the two-copy ring test, and
-`signoff run --only lock,design,bench` at both levels.
+`signoff run --only lock,design,bench,mutants` at both levels.
 
 | folder | contents |
 |---|---|
