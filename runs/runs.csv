@@ -5,3 +5,5 @@ render_part,free_66,f6e1c9d,place,-1.118,-11.589,-0.668,4985,,1205154,0.628,785.
 render_part,place_1,f6e1c9d,place,-0.197,-1.774,-0.670,1643,,1205154,0.658,bands and trunks; 1034 edges over adjusted capacity with free tracks; corridor nets 265/211/214/157
 paola_lwr,free,f6e1c9d,place,-0.408,-6.427,-0.681,1154,,6581682,0.337,3230.40 x 2037.42; playback read registers 800 um from DOUT; overflow from the congestion report
 paola_lwr,place_1,f6e1c9d,place,-1.261,-1.266,-0.662,4938,,6581682,0.336,read strips; one endpoint: register file read of partition cfg_rdata; 3171 edges over adjusted capacity with free tracks
+paola_lwr,answer_register,dd03af0,place,-4.864,-57.408,-0.650,1714,,6581682,0.345,table answers registered before the select; the register file was drawn towards the south band and its counters crossed the die
+paola_lwr,place_2,8a2871b,place,-0.316,-0.896,-0.649,1983,,6581682,0.337,answer register taken out again; RTL of 14c6fc7; worst path a counter clear in the register file

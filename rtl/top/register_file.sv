@@ -44,8 +44,7 @@ module register_file
   logic [1:0]             part_select;
   logic                   active;
   logic                   top_pending;
-  logic [CFG_LATENCY+2:0] cfg_wait;
-  logic [3:0][15:0]       returned_data;
+  logic [CFG_LATENCY+1:0] cfg_wait;
   logic                   respond;
   logic                   answered;
   logic                   read_clk;
@@ -87,13 +86,7 @@ module register_file
   end
 
   // Access sequence
-  // Table answers are registered once before the select, because they leave
-  // the partitions on their south edge, far from the ring node.
-  assign respond = top_pending | cfg_wait[CFG_LATENCY+2];
-
-  always_ff @(posedge clk) begin
-    returned_data <= cfg_rdata;
-  end
+  assign respond = top_pending | cfg_wait[CFG_LATENCY+1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,7 +103,7 @@ module register_file
         active <= 1'b0;
       end
       top_pending <= start & ~to_partition;
-      cfg_wait <= {cfg_wait[CFG_LATENCY+1:0], start & to_partition};
+      cfg_wait <= {cfg_wait[CFG_LATENCY:0], start & to_partition};
       for (int p = 0; p < 4; p++) begin
         cfg_valid[p] <= start & ((is_table & (access_address[11:10] == 2'(p))) | is_broadcast);
       end
@@ -154,7 +147,7 @@ module register_file
     end else if (top_pending) begin
       read_data <= top_value;
     end else begin
-      read_data <= returned_data[part_select];
+      read_data <= cfg_rdata[part_select];
     end
   end
 
