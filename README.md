@@ -24,7 +24,7 @@ names another.
 |---|---|---|---|
 | throughput, sustained workload | at most 544 cycles per shot | 516 | bench run `workload` (`FIGURE cycles_per_shot`) |
 | core clock, placed slow-corner setup, render_part | within 5% (WNS >= -0.33 ns) | -0.197 ns | runs/render_part_placement.rst |
-| core clock, placed slow-corner setup, paola_lwr | within 5% (WNS >= -0.33 ns) | -1.261 ns, one path | runs/paola_lwr_placement.rst (the register fix is in, not yet placed) |
+| core clock, placed slow-corner setup, paola_lwr | within 5% (WNS >= -0.33 ns) | -0.316 ns (commit `cf874a8`) | runs/paola_lwr_answer_register.rst |
 | cells per partition (estimate 28,000) | 56,000 ceiling | 19,683 at KERNEL_TAPS = 7 | runs/synthesis.rst |
 | cells at the top (estimate 20,000) | 40,000 ceiling | 6,181 | runs/synthesis.rst |
 | partition utilization | 66% to start | 65.8% of rows | runs/render_part_placement.rst |
@@ -38,15 +38,19 @@ Closed:
   register map and the bit-exact arithmetic (doc/interface.rst), and the
   review table (doc/design_review.rst).
 - The bit-accurate reference model and the self-checking top-level testbench,
-  seven runs, all passing; the partition is tested where it stands.
+  seven runs, all passing; the partition is tested where it stands. Mutants
+  pass at both levels.
 - The full-size RTL of both levels, equivalent to its synthesized netlists.
 - Both levels placed on the designed floorplan, the floorplan check and the
   early sign-off passing at both levels.
 
 Open:
-- The top misses the placement target on the partitions' configuration read
-  path (-1.261 ns); a register stage was added in the RTL and the next
-  placement will show the result.
+- Placement results of the top move by a nanosecond with small netlist
+  changes (runs/paola_lwr_answer_register.rst); the clock-tree stage must
+  hold the register file in the north band by a region that takes its whole
+  cone.
+- Mutant survivors (seven at the top, three in the partition) still need
+  better tests; they are listed in runs/mutants.rst.
 - The die is 1.59:1, not 1.5:1, because the partitions came out 30% smaller
   than planned; the outline is fixed at RTL freeze.
 - Metal5 straps exist only over the SRAMs, not in the top's bands.
