@@ -21,12 +21,27 @@ if {$::env(PREVIOUS) eq ""} {
 } else {
   read_db $::env(PREVIOUS)
 }
-foreach lib $lib_files {
-  read_liberty $lib
+# Corners: the slow one up to placement, slow and fast from the clock tree
+# on, so that hold is repaired where it is tightest.
+if {$stage in {cts route finish}} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [dict get $corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $lib_files {
+    read_liberty $lib
+  }
 }
 if {$::env(PREVIOUS) eq ""} {
   read_verilog $::env(NETLIST)
   link_design $level
+}
+# Port budgets count from the built tree's mean arrival
+if {$stage in {route finish}} {
+  set ::clock_tree_built 1
 }
 read_sdc $::env(SDC)
 source $rc_script

@@ -3,6 +3,7 @@
 # Views
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set partition_views $::env(PARTITION_VIEWS)
+set partition_gds [file dirname $partition_views]/final/render_part.gds
 set lef_files [list \
   $platform/lef/sg13g2_tech.lef \
   $platform/lef/sg13g2_stdcell.lef \
@@ -12,7 +13,19 @@ set lib_files [list \
   $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
   $partition_views/render_part_slow.lib]
+set corner_libs [dict create]
+foreach {corner stdcell sram} {
+  slow slow_1p08V_125C slow_1p08V_125C
+  typ  typ_1p20V_25C   typ_1p20V_25C
+  fast fast_1p32V_m40C fast_1p32V_m55C
+} {
+  dict set corner_libs $corner [list \
+    $platform/lib/sg13g2_stdcell_$stdcell.lib \
+    $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram.lib \
+    $partition_views/render_part_$corner.lib]
+}
 set rc_script $platform/setRC.tcl
+set rcx_rules $platform/rcx_patterns.rules
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Floorplan
@@ -68,10 +81,38 @@ set scan_twins {
   sg13g2_dfrbp_1  sg13g2_sdfrbp_1
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
+# Ports 0 to 15 carry the partitions' chains. The top's own flops form three
+# core chains and one ring chain, each on one clock, so no lockup is needed.
+set scan_chains [dict create \
+  core_clk {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} {scan_in[18] scan_out[18]}} \
+  ring_clk {{scan_in[19] scan_out[19]}}]
+set scan_row_height 20.0
+set sync_first_stage *stage1*
 
 # Placement
 set place_density 0.65
 set read_strip_height 15.12
+
+# Clock tree
+# SRAM clock pins join the tree 0.40 ns ahead of the register mean, through
+# a buffer of their own.
+set cts_cluster_size 8
+set cts_max_skew 0.3
+set early_clock_masters [list $buffer_master]
+set early_clock_pins {A_CLK}
+set sram_clock_lead 0.40
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_buffer_delay 0.15
+set sram_clock_wire_cost 0.0005
+set hold_margin 0.1
+
+# Final views
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set lyt_file $platform/sg13g2.lyt
+set gds_files [list $platform/gds/sg13g2_stdcell.gds \
+  $platform/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+  $partition_gds]
+set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_.*}
 
 # Pictures
 set image_resolution 6.0

@@ -26,6 +26,9 @@ if {$view eq "lef"} {
   }
   read_sdc $::env(SDC)
   source $rc_script
-  estimate_parasitics -placement
+  # Scan enable free, so the view holds the shift arcs as well
+  unset_case_analysis [get_ports $scan_enable_port]
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $rcx_rules
   write_timing_model -library_name render_part_$view $::env(OUT_DIR)/render_part_$view.lib
 }

@@ -11,6 +11,7 @@ set lib_files [list \
   $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $sram_kit/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
 set rc_script $platform/setRC.tcl
+set rcx_rules $platform/rcx_patterns.rules
 set corner_libs [dict create]
 foreach {corner stdcell sram} {
   slow slow_1p08V_125C slow_1p08V_125C
@@ -29,20 +30,21 @@ set site CoreSite
 set die_area  {0 0 785.28 1534.68}
 set core_area {0.96 3.78 784.32 1530.90}
 set signal_layers Metal2-Metal5
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustment {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 
 # Macros
 set bank_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set bank_halo 10.0
 # From the south edge: drain band, bank pair B (band B between), bank pair A
 # (band A between), front end. Banks sit flush with the east core edge, so
-# the corridor along the west edge is 80.5 um wide.
+# the corridor along the west edge is 80.5 um wide. The drain band is 96 um
+# tall, because about 350 nets enter it from the corridor.
 set bank_x 81.49
 set bank_rows {
-  {64.26 MX}
-  {313.74 R0}
-  {472.50 MX}
-  {721.98 R0}
+  {105.84 MX}
+  {355.32 R0}
+  {514.08 MX}
+  {763.56 R0}
 }
 
 # Pins
@@ -50,7 +52,7 @@ set pin_layer Metal4
 set north_inputs {core_rst_n part_id* tile_* drain_start cfg_valid cfg_write cfg_addr* cfg_wdata* scan_en test_mode scan_in*}
 set south_outputs {drain_valid drain_data* busy cfg_rvalid cfg_rdata* scan_out*}
 set north_span {120 660}
-set south_span {10 420}
+set south_span {10 775}
 
 # Power grid
 set rail_width 0.44
@@ -66,6 +68,12 @@ set scan_twins {
   sg13g2_dfrbp_1  sg13g2_sdfrbp_1
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
+# Four chains, entered on the north edge and left on the south edge
+set scan_chains [dict create core_clk {
+  {scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}
+}]
+set scan_row_height 20.0
+set sync_first_stage *stage1*
 
 # Placement
 set place_density 0.70
@@ -73,6 +81,26 @@ set band_exceptions {*.u_bank.issue_* *.u_bank.read_enable* *.u_bank.read_addr*}
 set drain_owners {u_drain.drain_data u_drain.drain_valid u_drain.u_drain_gate}
 set band_trunk_ports {scan_en core_rst_n}
 set trunk_buffer sg13g2_buf_16
+
+# Clock tree
+# SRAM clock pins join the tree 0.40 ns ahead of the register mean, through
+# a buffer of their own.
+set cts_cluster_size 8
+set cts_max_skew 0.3
+set early_clock_masters [list $bank_master]
+set early_clock_pins {A_CLK B_CLK}
+set sram_clock_lead 0.40
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_buffer_delay 0.15
+set sram_clock_wire_cost 0.0005
+set hold_margin 0.1
+
+# Final views
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set lyt_file $platform/sg13g2.lyt
+set gds_files [list $platform/gds/sg13g2_stdcell.gds \
+  $sram_kit/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds]
+set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_.*}
 
 # Pictures
 set image_resolution 3.0

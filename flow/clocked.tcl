@@ -1,0 +1,8 @@
+# Timing set-up of every stage from the clock tree on
+
+# The scan enable stays free from here on, so that hold repair also sees the
+# shift paths. Sign-off times each mode with its own constants.
+unset_case_analysis [get_ports $scan_enable_port]
+
+set_propagated_clock [all_clocks]
+set_signoff_aim

@@ -1,0 +1,123 @@
+# Clock tree, SRAM clocks ahead of the registers, timing repair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Placement regions end here
+# Clock and repair buffers join no region, and the regions would keep them
+# out of the bands, far from their registers.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# SRAM clock pins stay off the tree while it is built
+source $::env(FLOW_DIR)/clock_procs.tcl
+set early_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $early_clock_masters} {
+    continue
+  }
+  foreach pin $early_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict lappend early_pins $inst [list $iterm [clock_port $iterm]]
+      $iterm disconnect
+    }
+  }
+}
+
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+
+# Constraints again, now that the port budgets can find the mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/clocked.tcl
+estimate_parasitics -placement
+
+# SRAM clocks join the tree early
+# Each SRAM gets a buffer of its own beside its clock pins, fed from the tree
+# net whose arrival comes nearest the target once the buffer's delay is added.
+# The choice is made twice, the second time with the delay that was measured.
+set tree_drivers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    set output [$inst findITerm X]
+    lappend tree_drivers [list [clock_port [$inst findITerm A]] [$output getNet] \
+      [get_property [get_pins [$inst getName]/X] arrival_max_rise] {*}[$inst getLocation]]
+  }
+}
+set early_buffers {}
+set register_means {}
+dict for {inst pins} $early_pins {
+  lassign [lindex $pins 0] first_pin clock_port
+  if {![dict exists $register_means $clock_port]} {
+    dict set register_means $clock_port [register_mean $block $clock_port]
+  }
+  set target [expr {[dict get $register_means $clock_port] - $sram_clock_lead}]
+  set name [regsub -all {[\\\[\]]} [$inst getName] {}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] early_clkbuf_$name]
+  set net [odb::dbNet_create $block early_clknet_$name]
+  [$buffer findITerm X] connect $net
+  $net setSigType CLOCK
+  foreach pin $pins {
+    [lindex $pin 0] connect $net
+  }
+  set pin_x [[$first_pin getBBox] xCenter]
+  set pin_y [[$first_pin getBBox] yCenter]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend early_buffers [list $buffer $target $pin_x $pin_y $clock_port]
+}
+detailed_placement
+
+foreach round {1 2} {
+  set buffer_delay $sram_clock_buffer_delay
+  foreach early $early_buffers {
+    lassign $early buffer target pin_x pin_y clock_port
+    set input [$buffer findITerm A]
+    if {$round == 2} {
+      set buffer_delay [expr {[get_property [get_pins [$buffer getName]/X] arrival_max_rise] \
+        - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+    }
+    set best ""
+    set best_cost 1e9
+    foreach driver $tree_drivers {
+      lassign $driver port net arrival x y
+      if {$port ne $clock_port} {
+        continue
+      }
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      set cost [expr {abs($arrival + $buffer_delay - $target) + $distance * $sram_clock_wire_cost}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $best
+  }
+  estimate_parasitics -placement
+}
+
+# Result against the target
+foreach early $early_buffers {
+  lassign $early buffer target
+  set arrival [get_property [get_pins [$buffer getName]/X] arrival_max_rise]
+  puts [format "sram clock: %s arrives %.3f ns, target %.3f ns" [$buffer getName] $arrival $target]
+}
+foreach {clock_port} [lsort -unique [lmap port [get_ports -quiet {core_clk ring_clk}] {get_full_name $port}]] {
+  puts [format "register mean: %s %.3f ns" $clock_port [register_mean $block $clock_port]]
+}
+
+# Timing repair on the built tree
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+source $::env(FLOW_DIR)/stage_report.tcl
