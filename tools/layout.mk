@@ -5,9 +5,9 @@
 # the tool's database and a DEF beside it in build/LEVEL/layout/.
 
 LAYOUT_TOOL ?= laypnr
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 PICTURE_TOOL ?= openroad
-LAYOUT_STAGES := floorplan macros pins scan grid place
+LAYOUT_STAGES := floorplan macros pins scan grid place stitch cts route finish
 LAYOUT_LEVELS := render_part paola_lwr
 
 NETLIST_render_part ?= build/render_part/synth/render_part.v
@@ -23,8 +23,9 @@ VIEW_FILES := $(PARTITION_VIEWS)/render_part.lef \
   $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_VIEWS)/render_part_$(corner).lib)
 LAYOUT_INPUTS_render_part :=
 LAYOUT_INPUTS_paola_lwr := $(VIEW_FILES)
+PARTITION_GDS := build/render_part/final/render_part.gds
 
-layout_run = LEVEL=$(1) STAGE=$(2) OUT_DIR=build/$(1)/layout PREVIOUS=$(3) \
+layout_run = LEVEL=$(1) STAGE=$(2) OUT_DIR=build/$(1)/layout FINAL_DIR=build/$(1)/final PREVIOUS=$(3) \
   NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) FLOW_DIR=flow PARTITION_VIEWS=$(PARTITION_VIEWS) \
   $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log build/$(1)/layout/$(2).log flow/stage.tcl \
   > build/$(1)/layout/$(2).out 2>&1 || { tail -20 build/$(1)/layout/$(2).out; exit 1; }
@@ -55,12 +56,20 @@ $(eval $(call layout_stage,render_part,pins,macros))
 $(eval $(call layout_stage,render_part,scan,pins,flow/scan_swap.tcl))
 $(eval $(call layout_stage,render_part,grid,scan))
 $(eval $(call layout_stage,render_part,place,grid))
+$(eval $(call layout_stage,render_part,stitch,place,flow/stitch.tcl flow/clock_procs.tcl))
+$(eval $(call layout_stage,render_part,cts,stitch,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl))
+$(eval $(call layout_stage,render_part,route,cts,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl))
+$(eval $(call layout_stage,render_part,finish,route,flow/clocked.tcl))
 $(eval $(call layout_stage,paola_lwr,floorplan,,$(NETLIST_paola_lwr) $(LAYOUT_INPUTS_paola_lwr)))
 $(eval $(call layout_stage,paola_lwr,macros,floorplan))
 $(eval $(call layout_stage,paola_lwr,pins,macros))
 $(eval $(call layout_stage,paola_lwr,scan,pins,flow/scan_swap.tcl))
 $(eval $(call layout_stage,paola_lwr,grid,scan))
 $(eval $(call layout_stage,paola_lwr,place,grid))
+$(eval $(call layout_stage,paola_lwr,stitch,place,flow/stitch.tcl flow/clock_procs.tcl))
+$(eval $(call layout_stage,paola_lwr,cts,stitch,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl))
+$(eval $(call layout_stage,paola_lwr,route,cts,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl))
+$(eval $(call layout_stage,paola_lwr,finish,route,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl $(PARTITION_GDS)))
 
 .PHONY: place-render_part place-paola_lwr
 place-render_part: build/render_part/layout/place.odb
@@ -72,13 +81,13 @@ place-paola_lwr: build/paola_lwr/layout/place.odb
 .PHONY: views-render_part
 views-render_part: $(VIEW_FILES)
 
-$(PARTITION_VIEWS)/render_part.lef: build/render_part/layout/place.odb flow/render_part/abstract.tcl
+$(PARTITION_VIEWS)/render_part.lef: build/render_part/layout/finish.odb flow/render_part/abstract.tcl
 	@mkdir -p $(PARTITION_VIEWS)
 	LEVEL=render_part OUT_DIR=$(PARTITION_VIEWS) DATABASE=$< SDC=$(SDC_render_part) FLOW_DIR=flow VIEW=lef \
 	  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(PARTITION_VIEWS)/lef.log flow/render_part/abstract.tcl \
 	  > $(PARTITION_VIEWS)/lef.out 2>&1 || { tail -20 $(PARTITION_VIEWS)/lef.out; exit 1; }
 
-$(PARTITION_VIEWS)/render_part_%.lib: build/render_part/layout/place.odb flow/render_part/abstract.tcl $(SDC_FILES)
+$(PARTITION_VIEWS)/render_part_%.lib: build/render_part/layout/finish.odb flow/render_part/abstract.tcl $(SDC_FILES)
 	@mkdir -p $(PARTITION_VIEWS)
 	LEVEL=render_part OUT_DIR=$(PARTITION_VIEWS) DATABASE=$< SDC=$(SDC_render_part) FLOW_DIR=flow VIEW=$* PORT_DRIVERS=0 \
 	  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(PARTITION_VIEWS)/$*.log flow/render_part/abstract.tcl \
