@@ -43,8 +43,8 @@ estimate_parasitics -placement
 # The choice is made twice, the second time with the delay that was measured.
 set tree_drivers {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]]} {
-    set output [$inst findITerm X]
+  set output [$inst findITerm X]
+  if {[string match clkbuf* [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
     lappend tree_drivers [list [clock_port [$inst findITerm A]] [$output getNet] \
       [get_property [get_pins [$inst getName]/X] arrival_max_rise] {*}[$inst getLocation]]
   }

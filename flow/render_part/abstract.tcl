@@ -29,6 +29,10 @@ if {$view eq "lef"} {
   # Scan enable free, so the view holds the shift arcs as well
   unset_case_analysis [get_ports $scan_enable_port]
   set_propagated_clock [all_clocks]
+
+  # The database carries the flow's sign-off aim, whose factors on data
+  # delays must stay out of the view.
+  set_signoff_aim -off
   extract_parasitics -ext_model_file $rcx_rules
   write_timing_model -library_name render_part_$view $::env(OUT_DIR)/render_part_$view.lib
 }
