@@ -16,9 +16,13 @@ source [file join $constraints common.sdc]
 # Inputs from the top, at most 2.5 ns and at least 0.2 ns after the mean clock
 set outside [at_mean_arrival core_clk]
 set partition_inputs [get_ports {core_rst_n tile_valid tile_data[*] tile_last drain_start
-                                 cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] scan_in[*]}]
+                                 cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}$outside -max 2.5 $partition_inputs
 set_input_delay {*}$outside -min 0.2 $partition_inputs
+
+# Scan inputs, from the top's chains or its ports, with no least delay
+set_input_delay {*}$outside -max 2.5 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 
 # Outputs to the top, at most 3.0 ns and at least 0.2 ns after the mean clock
 # The top keeps the rest of the period, so that is the output delay.

@@ -14,7 +14,7 @@ puts "finish: [check_wiring] wiring faults"
 
 # Layout views, written before extraction
 write_def $final_dir/$level.def
-write_verilog $final_dir/$level.v
+write_verilog -remove_cells $fill_cells $final_dir/$level.v
 write_gds -tech $lyt_file -cells $gds_files -allow_empty $gds_allow_empty $final_dir/$level.gds
 
 # Parasitics and timing

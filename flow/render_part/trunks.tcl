@@ -19,7 +19,7 @@ foreach port $band_trunk_ports {
     if {![llength $loads]} {
       continue
     }
-    set trunk [odb::dbInst_create $block $trunk_master ${port}_${band}]
+    set trunk [odb::dbInst_create $block $trunk_master ${port}_${band}_buffer]
     set trunk_net [odb::dbNet_create $block ${port}_${band}]
     [$trunk findITerm A] connect $net
     [$trunk findITerm X] connect $trunk_net
