@@ -78,37 +78,42 @@ that each pair shares one read-modify-write band between its pin edges.
      - orientation
      - pins face
    * - drain band
-     - 3.78 to 54.26
+     - 3.78 to 95.84
      -
      -
    * - ``g_bank[3]``
-     - 64.26 to 201.23
+     - 105.84 to 242.81
      - MX
      - north, band B
    * - band B
-     - 211.23 to 303.74
+     - 252.81 to 345.32
      -
      -
    * - ``g_bank[2]``
-     - 313.74 to 450.71
+     - 355.32 to 492.29
      - R0
      - south, band B
    * - ``g_bank[1]``
-     - 472.50 to 609.47
+     - 514.08 to 651.05
      - MX
      - north, band A
    * - band A
-     - 619.47 to 711.98
+     - 661.05 to 753.56
      -
      -
    * - ``g_bank[0]``
-     - 721.98 to 858.95
+     - 763.56 to 900.53
      - R0
      - south, band A
    * - front end
-     - 868.95 to 1530.90
+     - 910.53 to 1530.90
      -
      -
+
+The drain band is 92 um tall. About 350 nets enter it from the corridor (the
+banks' read data and the configuration read-back on their way to the south
+pins), and with the port buffers in, a 50 um band left global route short of
+tracks at its west edge (run record of the first full pass).
 
 Every bank has a halo of 10 um on its free sides. The rows are cut 10 um
 above and below each bank and over the whole width of the corridor, so the
@@ -150,13 +155,13 @@ middle of the north edge (x = 392.64), where the top's tree reaches it.
        ``drain_start``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``,
        ``cfg_wdata``, ``scan_en``, ``test_mode``, ``scan_in``
    * - south
-     - 10 to 420
+     - 10 to 775
      - ``drain_valid``, ``drain_data``, ``busy``, ``cfg_rvalid``,
        ``cfg_rdata``, ``scan_out``
 
-Every bus keeps its bits together and in order. The south pins sit towards
-the west, below the corridor, because the drain data reaches the south edge
-through it.
+Every bus keeps its bits together and in order. The south pins spread over
+the whole edge, so that each output's port buffer has room in the drain band
+beside its pin.
 
 Power grid
 ~~~~~~~~~~

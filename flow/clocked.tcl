@@ -7,4 +7,5 @@ unset_case_analysis [get_ports $scan_enable_port]
 set_propagated_clock [all_clocks]
 # Sign-off times the clock gates' designs with the kit's tables and the SDC's
 # derates alone, so the aim's default share of 1.15 on data only costs area.
-set_signoff_aim -share 1.03
+# The port budgets are fixed times, not shares of the period.
+set_signoff_aim -share 1.03 -ports 0

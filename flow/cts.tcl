@@ -29,7 +29,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+if {[info exists partition_master]} {
+  source $::env(FLOW_DIR)/$level/partition_clock.tcl
+} else {
+  clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+}
 
 # Constraints again, now that the port budgets can find the mean arrival
 set ::clock_tree_built 1
@@ -105,8 +109,10 @@ foreach round {1 2} {
 }
 
 # Result against the target
+# Repairs would take these for plain buffers.
 foreach early $early_buffers {
   lassign $early buffer target
+  set_dont_touch [get_cells [$buffer getName]]
   set arrival [get_property [get_pins [$buffer getName]/X] arrival_max_rise]
   puts [format "sram clock: %s arrives %.3f ns, target %.3f ns" [$buffer getName] $arrival $target]
 }

@@ -57,3 +57,53 @@ needs a better test.
 Of the partition's mutants 17 over all modules and 104 in control logic were
 set aside by the command's rule (idle RAM pins, unused reads, word order or
 scan mode) and redrawn.
+
+Better tests for the survivors
+------------------------------
+
+The testbench then gained four checks, each seen to fail once on a broken
+copy of the RTL: a trigger on the third and on the fourth core clock edge
+after the reset release, all-zero shots played on both buffers after a reset
+in mid-playback and in mid-render, ring reads while the core clock is slowed
+from 26 to 62 ns (so that an answer comes after byte 11), and every table
+written and read back in the very next frame. Each survivor was applied by
+hand to a copy of the RTL and the bench was run on it with the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - result
+   * - ``position[2]`` stuck at 0
+     - caught by the ring run (``read of 184e with a 43.50 ns core clock
+       answered DONE with 0000, expected 57d7``)
+   * - ``~zero`` stuck at 1 in ``window``
+     - caught by the reset run (``DAC seen data 00dc0000000000 marker 1000,
+       expected 00000000000000 marker 1000``)
+   * - ``u_core_reset.stage1`` stuck at 1
+     - caught by the reset run (``read UNDERRUNS after triggers at the reset
+       release at 0005 gave 0002, expected 0001``)
+   * - ``access_valid`` never reset
+     - caught where the flop holds its value through reset. Where it still
+       loads ``issue_valid`` during reset it cannot be seen: the partition's
+       reset lasts at least three running clock edges, so the flop reads 0
+       from the first one.
+   * - clock inverted at a table clock gate
+     - not caught. The entry loads half a cycle earlier with the same data,
+       which only a lookup in the next cycle could see, and the interface
+       leaves the effect of a table write during a render undefined.
+   * - ``hold_pending`` inverted on its clear
+     - not caught. The extra writes repeat the data and address already held
+       for that buffer, so its contents never change. The RTL assertion
+       ``hold_not_overwritten`` sees it, but mutants run without assertions.
+   * - ``sweeping`` stuck at 0 in ``start``
+     - not caught. Only a drain start during the bank clear shows it, and the
+       interface forbids a render (and so a drain) before the clear is done.
+   * - ``word[k][9:8] == 2'b00`` stuck at 1
+     - caught for k = 2 and 3. For k = 0 and 1 only bins 2,048 to 2,051 are
+       touched, and a search over every seed value gives a largest intensity
+       of 15 there, so every contribution rounds to 0.
+
+The four that stay are listed as weaknesses of the bench. The top's bench now
+takes 40.7 s of simulation on a loaded machine (load average 8 to 12), over
+the 40 s target, and 28.1 s at the partition.

@@ -66,3 +66,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped and stitched after synthesis"
+
+# Port kept for the scan interface
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset arrives already bypassed by the top in test mode, so test_mode only completes the scan port set of the abstract"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "static"
+from = ["part_id"]
+reason = "instance number tied to constants at the top; it only selects read-back data"

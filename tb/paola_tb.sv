@@ -213,12 +213,18 @@ module paola_tb;
   int        trig_request_lane;
   bit        trig_request_forced;
   bit [15:0] trig_request_time;
+  longint    trig_request_edge = -1;
   trigger_outcome_t trig_last_outcome;
   bit        auto_trigger;
   bit        auto_random_lane;
   int        auto_lane;
   longint    core_release_cycle;
   int        triggers_in_reset;
+
+  // The core's three-flop reset synchronizer holds it in reset through the third
+  // edge after core_rst_n rises, so core_release_cycle + RELEASE_EDGES is the
+  // first edge it acts on.
+  localparam int RELEASE_EDGES = 3;
 
   function automatic bit previous_active(longint at_edge);
     return have_play && at_edge <= shot_last_edge(last_play_edge, last_play_lane);
@@ -348,6 +354,14 @@ module paola_tb;
       trig_valid   = 1'b1;
       trig_request = 1'b0;
       triggers_in_reset++;
+    end else if (trig_request && trig_request_edge == next_edge) begin
+      time_value = 16'(4 * next_edge + trig_request_lane);
+      trig_valid        = 1'b1;
+      trig_time         = time_value;
+      trig_request      = 1'b0;
+      trig_request_edge = -1;
+      if (next_edge >= core_release_cycle + RELEASE_EDGES)
+        apply_trigger(next_edge, trig_request_lane, time_value);
     end else if (trig_request && next_edge > core_release_cycle + 8) begin
       time_value = trig_request_forced ? trig_request_time : 16'(4 * next_edge + trig_request_lane);
       lane = int'(time_value[1:0]);
@@ -726,15 +740,16 @@ module paola_tb;
       feed_presenting = 1'b0;
       feed_gap        = 0;
     end
-    enable_requested = 1'b0;
-    enable_done      = 1'b0;
-    have_play        = 1'b0;
-    trig_request     = 1'b0;
-    auto_trigger     = 1'b0;
-    good_closed      = 0;
-    lost_closed      = 0;
-    underruns_model  = 0;
-    overruns_model   = 0;
+    enable_requested  = 1'b0;
+    enable_done       = 1'b0;
+    have_play         = 1'b0;
+    trig_request      = 1'b0;
+    trig_request_edge = -1;
+    auto_trigger      = 1'b0;
+    good_closed       = 0;
+    lost_closed       = 0;
+    underruns_model   = 0;
+    overruns_model    = 0;
     writer_reset(writer);
   endfunction
 
@@ -1087,6 +1102,19 @@ module paola_tb;
     trig_request_lane   = lane;
     trig_request_forced = forced;
     trig_request_time   = time_value;
+    trig_request_edge   = -1;
+    trig_request        = 1'b1;
+    while (trig_request)
+      @(core_tick);
+  endtask
+
+  // A trigger on an exact edge, also one the core still spends in reset
+  task automatic fire_on_edge(longint at_edge, int lane);
+    if (step_cycle + 1 >= at_edge)
+      fail($sformatf("bench missed trigger edge %0d", at_edge));
+    trig_request_lane   = lane;
+    trig_request_forced = 1'b0;
+    trig_request_edge   = at_edge;
     trig_request        = 1'b1;
     while (trig_request)
       @(core_tick);
@@ -1635,6 +1663,11 @@ module paola_tb;
     int beats_before;
     realtime edge_time;
     realtime gap;
+    int entry;
+    int read_tag;
+    int late_answers;
+    int done_answers;
+    bit [15:0] address;
 
     power_up(1);
 
@@ -1833,6 +1866,58 @@ module paola_tb;
     ring_read_expect(part_address(1, seed_address(4)), model_read(part_address(1, seed_address(4))),
                      "write refused as BUSY");
     ring_read_expect(part_address(3, 16'h3FF), 16'h0003, "part_id of u_part3");
+
+    // Table writes read back in the very next frame
+    for (int p = 0; p < 5; p++)
+      for (int i = 0; i < 6; i++) begin
+        case (i % 3)
+          0:       entry = weight_address($urandom_range(0, 63));
+          1:       entry = seed_address($urandom_range(0, 31));
+          default: entry = kernel_address($urandom_range(0, 15), $urandom_range(0, TAPS - 1));
+        endcase
+        value   = 16'($urandom);
+        address = (p == 4) ? ADDR_BROADCAST + 16'(entry) : part_address(p, entry);
+        tag      = ring_post(node_id, 1'b1, address, value);
+        address  = part_address((p == 4) ? i % 4 : p, entry);
+        read_tag = ring_post(node_id, 1'b0, address, 16'($urandom));
+        ring_wait(read_tag);
+        if (ring_log[tag % RING_LOG].status != RING_DONE || ring_log[read_tag % RING_LOG].status != RING_DONE)
+          fail("table write and read-back in consecutive frames not answered DONE");
+        else if (ring_log[read_tag % RING_LOG].read_data != model_read(address))
+          fail($sformatf("table entry %04h read back in the next frame as %04h, expected %04h", address,
+                         ring_log[read_tag % RING_LOG].read_data, model_read(address)));
+      end
+
+    // Late answers. The gap bytes cover the round trip only at the full core
+    // rate, so a slower core clock moves the acknowledge past byte 11. Any
+    // status with DONE must still carry the read data, and the sweep must
+    // cross from DONE to late answers.
+    late_answers = 0;
+    done_answers = 0;
+    for (int step = 0; step < 30; step++) begin
+      core_period = 26.0 + 1.25 * real'(step);
+      wait_ring(4);
+      address = (step % 2) ? ADDR_ID : part_address(step % 4, seed_address(step));
+      tag = ring_post(node_id, 1'b0, address, 16'($urandom));
+      ring_wait(tag);
+      status = ring_log[tag % RING_LOG].status;
+      if (status == RING_DONE) begin
+        done_answers++;
+        if (ring_log[tag % RING_LOG].read_data != model_read(address))
+          fail($sformatf("read of %04h with a %.2f ns core clock answered DONE with %04h, expected %04h",
+                         address, core_period, ring_log[tag % RING_LOG].read_data, model_read(address)));
+      end else if (status == 8'h00) begin
+        late_answers++;
+      end else begin
+        fail($sformatf("read with a %.2f ns core clock answered %02h", core_period, status));
+      end
+      wait_ring(60);
+    end
+    core_period = run_core_period;
+    wait_ring(4);
+    $display("slow core: %0d reads answered DONE, %0d late", done_answers, late_answers);
+    if (done_answers == 0 || late_answers == 0)
+      fail("slow-core sweep did not cross the answer bytes");
   endtask
 
   // Resets: first shots, mid-render and mid-drain, mid-traffic, and through a ring transfer
@@ -1913,6 +1998,7 @@ module paola_tb;
     bit [15:0] value;
     bit [7:0]  status;
     bit        write;
+    int        played_before;
 
     power_up(1);
 
@@ -1962,6 +2048,55 @@ module paola_tb;
     expect_outcome(TRIG_PLAY, "first trigger after triggers in reset");
     wait_idle();
     check_counters("triggers in reset");
+
+    // Triggers on the last edge in reset and the first edge out of it
+    for (int lane = 0; lane < 4; lane += 3) begin
+      core_reset_assert();
+      #(RESET_MIN);
+      @(core_tick);
+      core_reset_release();
+      fire_on_edge(core_release_cycle + RELEASE_EDGES - 1, lane);
+      fire_on_edge(core_release_cycle + RELEASE_EDGES, lane);
+      ring_read_expect(ADDR_UNDERRUNS, 16'(underruns_model), "UNDERRUNS after triggers at the reset release");
+      enable();
+      send_lost(1);
+      queue_tile(TILE_SCENE);
+      wait_shot_ready();
+      fire(lane);
+      expect_outcome(TRIG_PLAY, "shot after triggers at the reset release");
+      wait_idle();
+      check_counters($sformatf("triggers at the reset release, lane %0d", lane));
+    end
+
+    // Reset in mid-playback and mid-render. The read registers of the shot
+    // buffers still hold shot data, which all-zero shots must not show on any
+    // lane: lane 3 takes three lanes from the previous word, lane 0 none.
+    for (int round = 0; round < 2; round++) begin
+      auto_trigger = 1'b0;
+      repeat (2) begin
+        queue_tile(TILE_WINDOW, 300, 400, 255);
+      end
+      wait_shot_ready();
+      fire($urandom_range(0, 3));
+      wait_cycles(100 + 60 * round);
+      #($urandom_range(100, 6000) / 1000.0);
+      core_reset(RESET_MIN);
+      enable();
+      played_before = played_model;
+      send_lost(4);
+      for (int zero = 0; zero < 4; zero++) begin
+        wait_shot_ready();
+        fire((zero < 2) ? 3 : 0);
+        expect_outcome(TRIG_PLAY, "all-zero shot after a reset in mid-playback");
+        wait_cycles(520);
+      end
+      if (played_model != played_before + 4)
+        fail("all-zero shots after the reset not played");
+      auto_trigger = 1'b1;
+      queue_tile(TILE_SCENE);
+      wait_idle();
+      check_counters("reset in mid-playback");
+    end
 
     // Each reset alone and both together in mid-traffic, at the minimum length
     traffic_on = 1'b1;
@@ -2074,6 +2209,11 @@ module paola_tb;
     node_id     = 4'(3 + 5 * seed);
     watchdog_ns = 5_000_000;
 
+    // Both resets fall once before the clocks start, so the reset
+    // synchronizers clear at once from any power-up state.
+    core_rst_n   = 1'b1;
+    ring_rst_n   = 1'b1;
+    #1;
     core_rst_n   = 1'b0;
     ring_rst_n   = 1'b0;
     ring_node_id = node_id;

@@ -34,7 +34,7 @@ set site CoreSite
 set die_area  {0 0 3230.40 2037.42}
 set core_area {4.80 3.78 3225.60 2033.64}
 set signal_layers Metal2-TopMetal1
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set layer_adjustment {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # Partitions
 # Four columns in R0 with 24.96 um channels, centred on the die. The south
@@ -105,6 +105,18 @@ set sram_clock_buffer sg13g2_buf_8
 set sram_clock_buffer_delay 0.15
 set sram_clock_wire_cost 0.0005
 set hold_margin 0.1
+
+# Partition clock trunk in the north band, 20 um above the partitions, and the
+# partition's latency from its clock pin to its register mean (the flat
+# timing of the first full pass gave 1.50 to 1.54 ns at the slow corner).
+set partition_clock_pin core_clk
+set partition_trunk_y 1808.0
+set partition_trunk_buffer sg13g2_buf_16
+set partition_leaf_buffer sg13g2_buf_8
+set partition_clock_latency 1.52
+set partition_chain_buffer sg13g2_buf_4
+set partition_chain_step 0.12
+set partition_chain_limit 16
 
 # Final views
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
