@@ -67,7 +67,7 @@ $(eval $(call layout_stage,paola_lwr,scan,pins,flow/scan_swap.tcl))
 $(eval $(call layout_stage,paola_lwr,grid,scan))
 $(eval $(call layout_stage,paola_lwr,place,grid))
 $(eval $(call layout_stage,paola_lwr,stitch,place,flow/stitch.tcl flow/clock_procs.tcl))
-$(eval $(call layout_stage,paola_lwr,cts,stitch,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl))
+$(eval $(call layout_stage,paola_lwr,cts,stitch,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/paola_lwr/partition_clock.tcl))
 $(eval $(call layout_stage,paola_lwr,route,cts,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl))
 $(eval $(call layout_stage,paola_lwr,finish,route,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl $(PARTITION_GDS)))
 
