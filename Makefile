@@ -20,6 +20,8 @@ synth: $(addprefix synth-,$(LEVELS))
 equiv: $(addprefix equiv-,$(LEVELS))
 
 include tools/*.mk
+include scripts/measure.mk
+include scripts/layout_checks.mk
 
 # Sign-off command: bench, early checks
 SIGNOFF_CHECKS ?= lock,design,bench,mutants
@@ -34,7 +36,32 @@ early-render_part: place-render_part
 early-paola_lwr: place-paola_lwr
 	signoff run signoff/paola_lwr.toml --early build/paola_lwr/layout/place.def --out build/signoff/paola_lwr.early
 
+# Layout of both levels to GDS, the partition's views between them
+.PHONY: layout
+layout: finish-render_part views-render_part finish-paola_lwr
+
+# Sign-off of the routed levels: the checks that CI runs on every change, and
+# the whole command. The partition goes first, since the top's levels check
+# asks for the partition's whole run.
+LAYOUT_CHECKS ?= constrained,exceptions,macros,grid,routing,slack
+.PHONY: $(addprefix layout-checks-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) signoff
+$(addprefix layout-checks-,$(LEVELS)): layout-checks-%: layout
+	signoff run signoff/$*.toml --only $(LAYOUT_CHECKS) --out build/signoff/$*.layout
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: layout
+	signoff run signoff/$*.toml --out build/signoff/$*
+
+signoff-paola_lwr: signoff-render_part
+
+# Everything from a clean checkout: both levels to GDS, the sign-off command
+# at each level, and the project's own checks of the routed netlists.
+signoff: layout $(addprefix equiv-final-,$(LEVELS)) netlist-sim measure \
+    $(addprefix check-tm2-,$(LEVELS)) $(addprefix check-current-density-,$(LEVELS)) signoff-render_part signoff-paola_lwr
+
 # Continuous integration: the README's test command
-ci: synth equiv place-render_part views-render_part place-paola_lwr \
+ci: synth equiv place-render_part place-paola_lwr \
     check-floorplan-render_part check-floorplan-paola_lwr check-floorplan-selftest \
-    early-render_part early-paola_lwr ring-pair ring-pair-selftest bench-render_part bench-paola_lwr
+    early-render_part early-paola_lwr ring-pair ring-pair-selftest bench-render_part bench-paola_lwr \
+    layout layout-checks-render_part layout-checks-paola_lwr $(addprefix equiv-final-,$(LEVELS)) \
+    netlist-sim netlist-sim-selftest measure measure-selftest \
+    $(addprefix check-tm2-,$(LEVELS)) check-tm2-selftest check-current-density-selftest

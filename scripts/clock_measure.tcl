@@ -1,0 +1,276 @@
+# Clock insertion, skew and mean arrivals across both levels, from the sink arrivals of the flat timing runs
+
+set judged $::env(JUDGED)
+set reported [expr {[info exists ::env(REPORTED)] ? $::env(REPORTED) : ""}]
+set out_dir $::env(OUT_DIR)
+set insertion_limit $::env(INSERTION_LIMIT)
+set skew_limit $::env(SKEW_LIMIT)
+set sram_target $::env(SRAM_TARGET)
+set expected_srams $::env(EXPECTED_SRAMS)
+set partitions $::env(PARTITIONS)
+set judged_clock core_clk
+file mkdir $out_dir
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc ns {value} {
+  format %.3f $value
+}
+
+# Sink arrivals, late and early, by clock, kind, owner and pin
+proc read_sinks {file} {
+  if {![file readable $file]} {
+    error "sink file $file is missing"
+  }
+  set sinks [open $file]
+  set late [dict create]
+  set early [dict create]
+  set number 0
+  while {[gets $sinks line] >= 0} {
+    incr number
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[catch {llength $line} count] || $count != 6} {
+      error "$file line $number: cannot read '$line'"
+    }
+    lassign $line clock kind owner early_ns late_ns pin
+    if {$kind ni {flop sram partition_pin}} {
+      error "$file line $number: unknown sink kind '$kind'"
+    }
+    if {![string is double -strict $late_ns] || ![string is double -strict $early_ns]
+        || abs($late_ns) > 1e6 || abs($early_ns) > 1e6} {
+      error "$file line $number: $pin has no clock arrival ($early_ns, $late_ns)"
+    }
+    dict set late $clock $kind $owner $pin $late_ns
+    dict set early $clock $kind $owner $pin $early_ns
+  }
+  close $sinks
+  if {![dict size $late]} {
+    error "$file holds no sinks"
+  }
+  return [list $late $early]
+}
+
+# Figures of one clock
+# We take the late arrival of the rising edge, derates included, at every
+# register clock pin of both levels and every SRAM clock pin. Insertion is the
+# largest of them and skew the largest less the smallest. Clock gates are no
+# sinks.
+proc clock_figures {late early clock} {
+  global partitions
+  set kinds [dict get $late $clock]
+  set flops {}
+  set srams {}
+  set earliest {}
+  set owner_means [dict create]
+  if {[dict exists $kinds flop]} {
+    dict for {owner pins} [dict get $kinds flop] {
+      lappend flops {*}[dict values $pins]
+      lappend earliest {*}[dict values [dict get $early $clock flop $owner]]
+      dict set owner_means $owner [mean [dict values $pins]]
+    }
+  }
+  if {![llength $flops]} {
+    error "$clock reaches no register"
+  }
+  set sram_pins [dict create]
+  if {[dict exists $kinds sram]} {
+    dict for {owner pins} [dict get $kinds sram] {
+      lappend srams {*}[dict values $pins]
+      lappend earliest {*}[dict values [dict get $early $clock sram $owner]]
+      dict set sram_pins $owner $pins
+    }
+  }
+  set all [concat $flops $srams]
+
+  # Earliest and latest sink by name
+  set first {}
+  set last {}
+  foreach kind {flop sram} {
+    if {![dict exists $kinds $kind]} {
+      continue
+    }
+    dict for {owner pins} [dict get $kinds $kind] {
+      dict for {pin time} $pins {
+        if {![llength $first] || $time < [lindex $first 1]} {
+          set first [list $pin $time]
+        }
+        if {![llength $last] || $time > [lindex $last 1]} {
+          set last [list $pin $time]
+        }
+      }
+    }
+  }
+  set figures [dict create \
+    flops [llength $flops] sram_pins [llength $srams] \
+    insertion [tcl::mathfunc::max {*}$all] earliest [tcl::mathfunc::min {*}$all] \
+    skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] \
+    register_spread [expr {[tcl::mathfunc::max {*}$flops] - [tcl::mathfunc::min {*}$flops]}] \
+    early_min [tcl::mathfunc::min {*}$earliest] \
+    register_mean [mean $flops] owner_means $owner_means \
+    earliest_pin [lindex $first 0] latest_pin [lindex $last 0]]
+
+  # SRAM clock pins against the register mean of both levels
+  set register_mean [mean $flops]
+  set instances {}
+  set offsets [dict create]
+  dict for {owner pins} $sram_pins {
+    dict for {pin time} $pins {
+      lappend instances [file dirname $pin]
+      dict set offsets $owner $pin [expr {$time - $register_mean}]
+    }
+  }
+  dict set figures sram_instances [llength [lsort -unique $instances]]
+  dict set figures sram_offsets $offsets
+
+  # Partition clock pins
+  set pins [dict create]
+  if {[dict exists $kinds partition_pin]} {
+    dict for {owner entries} [dict get $kinds partition_pin] {
+      dict set pins $owner [tcl::mathfunc::max {*}[dict values $entries]]
+    }
+  }
+  dict set figures partition_pins $pins
+  return $figures
+}
+
+# Report of one run
+proc report_run {report file late early} {
+  global partitions sram_target
+  set summary {}
+  puts $report "Sinks from $file"
+  foreach clock [lsort [dict keys $late]] {
+    set figures [clock_figures $late $early $clock]
+    dict with figures {}
+    puts $report ""
+    puts $report "Clock $clock"
+    puts $report ""
+    puts $report [format "%-34s %9s" figure ns]
+    puts $report [format "%-34s %9s" "register clock pins" $flops]
+    puts $report [format "%-34s %9s" "SRAM clock pins ($sram_instances SRAMs)" $sram_pins]
+    puts $report [format "%-34s %9s" "insertion (largest arrival)" [ns $insertion]]
+    puts $report [format "%-34s %9s" "smallest arrival" [ns $earliest]]
+    puts $report [format "%-34s %9s" "skew" [ns $skew]]
+    puts $report [format "%-34s %9s" "spread of register clock pins" [ns $register_spread]]
+    puts $report [format "%-34s %9s" "smallest early arrival" [ns $early_min]]
+    puts $report [format "%-34s %9s" "register mean, both levels" [ns $register_mean]]
+    puts $report "latest sink   $latest_pin"
+    puts $report "earliest sink $earliest_pin"
+
+    if {[dict size $owner_means] > 1 || [dict size $partition_pins]} {
+      puts $report ""
+      puts $report [format "%-10s %14s %14s %14s %16s" level "register mean" "to top mean" "pin arrival" "pin to mean"]
+      foreach owner [lsort [dict keys $owner_means]] {
+        set owner_mean [dict get $owner_means $owner]
+        set versus -
+        if {[dict exists $owner_means top]} {
+          set versus [ns [expr {$owner_mean - [dict get $owner_means top]}]]
+        }
+        if {[dict exists $partition_pins $owner]} {
+          set pin [dict get $partition_pins $owner]
+          set pin_text [ns $pin]
+          set to_mean [ns [expr {$owner_mean - $pin}]]
+        } elseif {$owner eq "top"} {
+          set pin_text "0.000 (port)"
+          set to_mean [ns $owner_mean]
+        } else {
+          set pin_text -
+          set to_mean -
+        }
+        puts $report [format "%-10s %14s %14s %14s %16s" $owner [ns $owner_mean] $versus $pin_text $to_mean]
+      }
+      if {[dict size $partition_pins] > 1} {
+        set arrivals [dict values $partition_pins]
+        puts $report ""
+        puts $report "partition pins arrive within [ns [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]] ns of each other"
+      }
+    }
+
+    if {[dict size $sram_offsets]} {
+      puts $report ""
+      puts $report "SRAM clock pins against the register mean (plan: [ns $sram_target] ns)"
+      puts $report ""
+      puts $report [format "%-10s %6s %10s %10s %10s" level pins mean earliest latest]
+      dict for {owner pins} $sram_offsets {
+        set values [dict values $pins]
+        puts $report [format "%-10s %6d %10s %10s %10s" $owner [llength $values] [ns [mean $values]] \
+                        [ns [tcl::mathfunc::min {*}$values]] [ns [tcl::mathfunc::max {*}$values]]]
+      }
+    }
+    lappend summary [list $clock $figures]
+  }
+  return $summary
+}
+
+set report [open $out_dir/clock.rpt w]
+set lines {}
+set failures {}
+
+lassign [read_sinks $judged] late early
+if {![dict exists $late $judged_clock]} {
+  error "$judged has no sinks of $judged_clock"
+}
+foreach entry [report_run $report $judged $late $early] {
+  lassign $entry clock figures
+  set verdict reported
+  if {$clock eq $judged_clock} {
+    set insertion [dict get $figures insertion]
+    set skew [dict get $figures skew]
+    if {$insertion > $insertion_limit} {
+      lappend failures "$clock insertion [ns $insertion] ns over $insertion_limit ns"
+    }
+    if {$skew > $skew_limit} {
+      lappend failures "$clock skew [ns $skew] ns over $skew_limit ns"
+    }
+    if {[dict get $figures sram_instances] != $expected_srams} {
+      lappend failures "$clock reaches [dict get $figures sram_instances] SRAMs, expected $expected_srams"
+    }
+    foreach part $partitions {
+      if {![dict exists $figures partition_pins $part]} {
+        lappend failures "no clock pin arrival for $part"
+      }
+    }
+    set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+  }
+  lappend lines [list [file rootname [file tail $judged]] $clock $figures $verdict]
+}
+
+foreach file $reported {
+  puts $report ""
+  lassign [read_sinks $file] late early
+  foreach entry [report_run $report $file $late $early] {
+    lassign $entry clock figures
+    lappend lines [list [file rootname [file tail $file]] $clock $figures reported]
+  }
+}
+
+puts $report ""
+puts $report "Limits at [file rootname [file tail $judged]] for $judged_clock: insertion $insertion_limit ns, skew $skew_limit ns"
+puts $report "status [expr {[llength $failures] ? "FAIL [join $failures {, }]" : "PASS"}]"
+close $report
+
+set summary [open $out_dir/clock.txt w]
+foreach line $lines {
+  lassign $line run clock figures verdict
+  set offsets {}
+  foreach pins [dict values [dict get $figures sram_offsets]] {
+    lappend offsets {*}[dict values $pins]
+  }
+  set sram_mean [expr {[llength $offsets] ? [ns [mean $offsets]] : "none"}]
+  puts $summary [format "%s %s insertion %s skew %s register_mean %s sram_offset %s %s" $run $clock \
+                   [ns [dict get $figures insertion]] [ns [dict get $figures skew]] \
+                   [ns [dict get $figures register_mean]] $sram_mean $verdict]
+}
+close $summary
+
+set summary [open $out_dir/clock.txt]
+puts -nonewline [read $summary]
+close $summary
+if {[llength $failures]} {
+  puts "clock measurement: FAIL [join $failures {, }]"
+  exit 1
+}
+puts "clock measurement: PASS"

@@ -1,0 +1,88 @@
+# TopMetal2 wide-line spacing and supply grid current density
+
+PG_CHECK_DIR ?= build/measure_em
+PG_CHECK_LEVELS := render_part paola_lwr
+PG_CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PG_SUPPLY_NETS := VDD VSS
+
+PG_KIT_LEF_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+PG_SRAM_LEF_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+PG_TECH_LEF := $(PG_KIT_LEF_DIR)/sg13g2_tech.lef
+PG_CELL_LEFS_render_part := $(PG_KIT_LEF_DIR)/sg13g2_stdcell.lef $(PG_SRAM_LEF_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+PG_CELL_LEFS_paola_lwr := $(PG_KIT_LEF_DIR)/sg13g2_stdcell.lef $(PG_KIT_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  build/render_part/views/render_part.lef
+
+# The kit keeps TopMetal2 for the chip supply, so only the top must have some
+TM2_OPTIONS_render_part :=
+TM2_OPTIONS_paola_lwr := --require-shapes
+
+.PHONY: $(addprefix check-tm2-,$(PG_CHECK_LEVELS)) check-tm2-selftest
+.PHONY: $(addprefix check-current-density-,$(PG_CHECK_LEVELS)) check-current-density-selftest
+
+# TopMetal2 spacing on the final GDS
+$(addprefix check-tm2-,$(PG_CHECK_LEVELS)): check-tm2-%:
+	@mkdir -p $(PG_CHECK_DIR)
+	$(PG_CHECK_PYTHON) scripts/tm2_spacing.py build/$*/final/$*.gds --top $* $(TM2_OPTIONS_$*) \
+	  --markers $(PG_CHECK_DIR)/$*_tm2.lyrdb
+
+# IR-drop run of the sign-off command, for its per-segment currents
+# Only one sign-off run may be active on the machine, so a second one is
+# refused here instead of being queued. A failed drop check still writes the
+# current files, and the command empties its folder first, so a run counts
+# as done when they exist. The DEF is copied first and must match the run's
+# recorded input, because the layout flow can rewrite it during the run.
+define pg_ir_run
+$(PG_CHECK_DIR)/$(1)_ir/ir/VDD.current.csv: build/$(1)/final/$(1).def
+	@mkdir -p $(PG_CHECK_DIR)
+	@! pgrep -f "[s]ignoff run" > /dev/null || { echo "another sign-off run is active"; exit 1; }
+	cp build/$(1)/final/$(1).def $(PG_CHECK_DIR)/$(1)_ir.def
+	signoff run signoff/$(1).toml --only ir --out $(PG_CHECK_DIR)/$(1)_ir > $(PG_CHECK_DIR)/$(1)_ir.log 2>&1 \
+	  || { tail -5 $(PG_CHECK_DIR)/$(1)_ir.log; test -f $$@; }
+	@tail -3 $(PG_CHECK_DIR)/$(1)_ir.log
+	@grep -q "$$$$(sha256sum < $(PG_CHECK_DIR)/$(1)_ir.def | cut -d' ' -f1)" $(PG_CHECK_DIR)/$(1)_ir/report.json \
+	  || { echo "build/$(1)/final/$(1).def changed during the IR run"; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(PG_CHECK_LEVELS),$(eval $(call pg_ir_run,$(level))))
+
+# Current density of each supply net against the technology LEF
+$(addprefix check-current-density-,$(PG_CHECK_LEVELS)): check-current-density-%: $(PG_CHECK_DIR)/%_ir/ir/VDD.current.csv
+	$(PG_CHECK_PYTHON) scripts/current_density.py --lef $(PG_TECH_LEF) \
+	  $(addprefix --cell-lef ,$(PG_CELL_LEFS_$*)) --def $(PG_CHECK_DIR)/$*_ir.def \
+	  --report $(PG_CHECK_DIR)/$*_density_over.tsv \
+	  $(foreach net,$(PG_SUPPLY_NETS),$(PG_CHECK_DIR)/$*_ir/ir/$(net).current.csv)
+
+# Self-tests: each bad input must end with its own exit status and message
+PG_SELFTEST_DIR := $(PG_CHECK_DIR)/selftest
+
+# $(1) expected status, $(2) command, $(3) log, $(4) text the log must hold
+define pg_expect_status
+	@$(2) > $(3) 2>&1; status=$$?; tail -2 $(3); \
+	  test $$status -eq $(1) || { echo "self-test: $(3) ended with $$status, expected $(1)"; exit 1; }
+	$(if $(4),@grep -q '$(4)' $(3) || { echo "self-test: '$(4)' missing from $(3)"; exit 1; })
+endef
+
+TM2_CHECK := $(PG_CHECK_PYTHON) scripts/tm2_spacing.py
+
+check-tm2-selftest:
+	@mkdir -p $(PG_SELFTEST_DIR)
+	$(TM2_CHECK) --write-example bad $(PG_SELFTEST_DIR)/tm2_bad.gds
+	$(TM2_CHECK) --write-example good $(PG_SELFTEST_DIR)/tm2_good.gds
+	printf 'not a layout\n' > $(PG_SELFTEST_DIR)/tm2_unreadable.gds
+	$(call pg_expect_status,1,$(TM2_CHECK) $(PG_SELFTEST_DIR)/tm2_bad.gds --require-shapes,$(PG_SELFTEST_DIR)/tm2_bad.log,TM2.bR at .* space 3.000 um)
+	$(call pg_expect_status,0,$(TM2_CHECK) $(PG_SELFTEST_DIR)/tm2_good.gds --require-shapes,$(PG_SELFTEST_DIR)/tm2_good.log,PASS)
+	$(call pg_expect_status,1,$(TM2_CHECK) $(PG_SELFTEST_DIR)/tm2_good.gds --layer 135/0 --require-shapes,$(PG_SELFTEST_DIR)/tm2_empty.log,holds no shapes)
+	$(call pg_expect_status,2,$(TM2_CHECK) $(PG_SELFTEST_DIR)/tm2_unreadable.gds,$(PG_SELFTEST_DIR)/tm2_unreadable.log,cannot read)
+	@echo "check-tm2-selftest: passed"
+
+DENSITY_CHECK := $(PG_CHECK_PYTHON) scripts/current_density.py --lef $(PG_TECH_LEF) --def $(PG_SELFTEST_DIR)/density/example.def
+
+check-current-density-selftest:
+	@mkdir -p $(PG_SELFTEST_DIR)
+	$(PG_CHECK_PYTHON) scripts/current_density.py --write-examples $(PG_SELFTEST_DIR)/density
+	$(call pg_expect_status,0,$(DENSITY_CHECK) $(PG_SELFTEST_DIR)/density/good/VDD.current.csv,$(PG_SELFTEST_DIR)/density_good.log,PASS)
+	$(call pg_expect_status,1,$(DENSITY_CHECK) $(PG_SELFTEST_DIR)/density/over/VDD.current.csv,$(PG_SELFTEST_DIR)/density_over.log,OVER VDD Metal1 ratio 1.1364)
+	$(call pg_expect_status,2,$(DENSITY_CHECK) $(PG_SELFTEST_DIR)/density/column/VDD.current.csv,$(PG_SELFTEST_DIR)/density_column.log,missing columns: Current)
+	$(call pg_expect_status,2,$(DENSITY_CHECK) $(PG_SELFTEST_DIR)/density/layer/VDD.current.csv,$(PG_SELFTEST_DIR)/density_layer.log,unknown layer Metal9)
+	$(call pg_expect_status,2,$(DENSITY_CHECK) $(PG_SELFTEST_DIR)/density/empty/VDD.current.csv,$(PG_SELFTEST_DIR)/density_empty.log,no segments)
+	$(call pg_expect_status,2,$(DENSITY_CHECK) $(PG_SELFTEST_DIR)/density/none/VDD.current.csv,$(PG_SELFTEST_DIR)/density_missing.log,No such file)
+	@echo "check-current-density-selftest: passed"

@@ -1,0 +1,160 @@
+# Timing, clock, hold-buffer and utilization measurements on the final layouts of both levels
+
+MEASURE_IN ?= build
+MEASURE_OUT ?= build/measure
+MEASURE_STA ?= sta
+MEASURE_OPENROAD ?= openroad
+MEASURE_PYTHON ?= python3
+MEASURE_TCLSH ?= tclsh
+MEASURE_PENDING ?= signoff/pending
+MEASURE_PARTITIONS := u_part0 u_part1 u_part2 u_part3
+MEASURE_MODES := func shift
+MEASURE_CORNERS := slow fast
+MEASURE_RUNS := $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),$(mode)_$(corner)))
+MEASURE_SELFTEST = $(MEASURE_OUT)/selftest
+MEASURE_TIMEOUT ?= 1800
+MEASURE_TIME = /usr/bin/time -f "$@: %e s, %M kB" -a -o $(MEASURE_OUT)/times.txt timeout $(MEASURE_TIMEOUT)
+
+# Final views of a level
+measure_final = $(MEASURE_IN)/$(1)/final/$(1)
+measure_placed = $(MEASURE_IN)/$(1)/layout/place.def
+MEASURE_VIEWS = $(MEASURE_IN)/render_part/views
+
+# SPEF of a level at a corner
+# A single LEVEL.spef stands for both corners when no corner has its own.
+measure_spef = $(firstword $(wildcard $(call measure_final,$(1))_$(2).spef) $(wildcard $(call measure_final,$(1)).spef))
+measure_spef_note = $(if $(wildcard $(call measure_final,$(1))_$(2).spef),,$(if $(wildcard $(call measure_final,$(1)).spef),$(1).spef stands in for $(1)_$(2).spef.))
+
+# Flat timing session
+# $(1) mode, $(2) corner, $(3) output folder, $(4) top netlist, $(5) top SPEF
+measure_flat = { mkdir -p $(3) && \
+  { test -n "$(5)" || { echo "no SPEF of paola_lwr for the $(2) corner in $(MEASURE_IN)/paola_lwr/final"; exit 1; }; } && \
+  { test -n "$(call measure_spef,render_part,$(2))" || { echo "no SPEF of render_part for the $(2) corner in $(MEASURE_IN)/render_part/final"; exit 1; }; } && \
+  MODE=$(1) CORNER=$(2) OUT_DIR=$(3) PARTITIONS="$(MEASURE_PARTITIONS)" \
+  TOP_NETLIST=$(4) PART_NETLIST=$(call measure_final,render_part).v \
+  TOP_SPEF=$(5) PART_SPEF=$(call measure_spef,render_part,$(2)) \
+  SPEF_NOTE="$(strip $(call measure_spef_note,paola_lwr,$(2)) $(call measure_spef_note,render_part,$(2)))" \
+  SDC=constraints/paola_lwr_$(1).sdc \
+  $(MEASURE_TIME) $(MEASURE_STA) -no_splash -exit scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1 \
+  || { tail -20 $(3)/$(1)_$(2).log; exit 1; }; }
+
+# Verdict over run summaries, each of which must be whole and pass
+# Accepted misses are to be listed in signoff/pending. That list is not read
+# yet, so every miss fails, and the message says so once the file exists.
+# $(1) summary files, $(2) number of runs, $(3) collected summary
+measure_judge = { cat $(1) > $(3) && cat $(3) && \
+  test $$(awk 'NF == 15 && $$NF == "PASS"' $(3) | wc -l) -eq $(2) || { \
+    echo "flat timing: $$(awk 'NF == 15 && $$NF == "PASS"' $(3) | wc -l) of $(2) runs pass, reports beside $(3)"; \
+    if [ -e $(MEASURE_PENDING) ]; then echo "$(MEASURE_PENDING) exists, but accepted misses are not read by this check yet"; fi; \
+    exit 1; }; }
+
+$(MEASURE_OUT)/timing/%.txt: $(call measure_final,paola_lwr).v $(call measure_final,render_part).v \
+    $(wildcard $(MEASURE_IN)/*/final/*.spef) scripts/flat_timing.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+	@echo "flat timing $*"
+	@$(call measure_flat,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(MEASURE_OUT)/timing,$(call measure_final,paola_lwr).v,$(call measure_spef,paola_lwr,$(lastword $(subst _, ,$*))))
+
+.PHONY: flat-timing flat-timing-selftest
+flat-timing: $(foreach run,$(MEASURE_RUNS),$(MEASURE_OUT)/timing/$(run).txt)
+	@$(call measure_judge,$^,$(words $^),$(MEASURE_OUT)/flat_timing.txt)
+
+# Self-test: a top netlist without u_part3, and the partition's SPEF passed off as the top's
+flat-timing-selftest: $(call measure_final,paola_lwr).v
+	@mkdir -p $(MEASURE_SELFTEST)
+	@echo "flat timing on a top netlist without u_part3, which must fail"
+	@awk '/^ *render_part +u_part3 /{skip = 1} !skip; skip && /\);/{skip = 0}' $< > $(MEASURE_SELFTEST)/paola_lwr_no_part3.v
+	@! ( $(call measure_flat,func,slow,$(MEASURE_SELFTEST)/no_part3,$(MEASURE_SELFTEST)/paola_lwr_no_part3.v,$(call measure_spef,paola_lwr,slow)) )
+	@grep -q "no render_part instance u_part3" $(MEASURE_SELFTEST)/no_part3/func_slow.log
+	@echo "flat timing with the partition's SPEF as the top's, which must fail"
+	@sed 's/^\*DESIGN "render_part"/*DESIGN "paola_lwr"/' $(call measure_spef,render_part,slow) > $(MEASURE_SELFTEST)/paola_lwr_stray.spef
+	@$(call measure_flat,func,slow,$(MEASURE_SELFTEST)/stray_spef,$(call measure_final,paola_lwr).v,$(MEASURE_SELFTEST)/paola_lwr_stray.spef)
+	@! ( $(call measure_judge,$(MEASURE_SELFTEST)/stray_spef/func_slow.txt,1,$(MEASURE_SELFTEST)/stray_spef/judged.txt) )
+	@grep -q "paola_lwr_stray.spef line [0-9]*, .* not found" $(MEASURE_SELFTEST)/stray_spef/func_slow.spef.log
+	@grep -q "^status FAIL.* SPEF warnings" $(MEASURE_SELFTEST)/stray_spef/func_slow.rpt
+	@echo "flat-timing self-test: both bad inputs failed"
+
+# Clock insertion and skew from the functional runs, judged at the slow corner
+CLOCK_INSERTION_LIMIT ?= 5.1
+CLOCK_SKEW_LIMIT ?= 0.7
+CLOCK_SRAM_TARGET ?= -0.40
+CLOCK_SRAMS ?= 24
+measure_clock = JUDGED=$(1) REPORTED="$(2)" OUT_DIR=$(3) INSERTION_LIMIT=$(4) SKEW_LIMIT=$(5) \
+  SRAM_TARGET=$(CLOCK_SRAM_TARGET) EXPECTED_SRAMS=$(CLOCK_SRAMS) PARTITIONS="$(MEASURE_PARTITIONS)" \
+  $(MEASURE_TCLSH) scripts/clock_measure.tcl
+
+.PHONY: measure-clock measure-clock-selftest
+measure-clock: $(MEASURE_OUT)/timing/func_slow.txt $(MEASURE_OUT)/timing/func_fast.txt scripts/clock_measure.tcl
+	$(call measure_clock,$(MEASURE_OUT)/timing/func_slow.sinks,$(MEASURE_OUT)/timing/func_fast.sinks,$(MEASURE_OUT),$(CLOCK_INSERTION_LIMIT),$(CLOCK_SKEW_LIMIT))
+
+# Self-test: limits below the measured tree, and a sink that the clock does not reach
+measure-clock-selftest: $(MEASURE_OUT)/timing/func_slow.txt scripts/clock_measure.tcl
+	@mkdir -p $(MEASURE_SELFTEST)/clock
+	@echo "clock measurement with limits of 1.0 and 0.05 ns, which must fail"
+	@! $(call measure_clock,$(MEASURE_OUT)/timing/func_slow.sinks,,$(MEASURE_SELFTEST)/clock,1.0,0.05) > $(MEASURE_SELFTEST)/clock/limits.log 2>&1
+	@grep -q "insertion .* over 1.0 ns" $(MEASURE_SELFTEST)/clock/limits.log
+	@echo "clock measurement with one register unreached, which must fail"
+	@awk '!done && $$2 == "flop" {$$5 = "INF"; done = 1} 1' $(MEASURE_OUT)/timing/func_slow.sinks > $(MEASURE_SELFTEST)/clock/unreached.sinks
+	@! $(call measure_clock,$(MEASURE_SELFTEST)/clock/unreached.sinks,,$(MEASURE_SELFTEST)/clock,$(CLOCK_INSERTION_LIMIT),$(CLOCK_SKEW_LIMIT)) > $(MEASURE_SELFTEST)/clock/unreached.log 2>&1
+	@grep -q "has no clock arrival" $(MEASURE_SELFTEST)/clock/unreached.log
+	@echo "measure-clock self-test: both bad inputs failed"
+
+# Hold-buffer area against a share of the cell area, the partition counted four times
+# The layout tool names the buffers of its hold repair holdN, as
+# scripts/hold_area.py explains.
+HOLD_BUFFER_PATTERN ?= hold[0-9]+
+HOLD_AREA_LIMIT ?= 0.02
+MEASURE_PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+MEASURE_LEFS = $(MEASURE_PLATFORM_LEF)/sg13g2_tech.lef $(MEASURE_PLATFORM_LEF)/sg13g2_stdcell.lef \
+  $(MEASURE_PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  $(MEASURE_VIEWS)/render_part.lef
+# $(1) final and $(2) placed DEF of render_part, $(3) limit, $(4) output name
+measure_hold = $(MEASURE_PYTHON) scripts/hold_area.py $(foreach lef,$(MEASURE_LEFS),--lef $(lef)) \
+  --level render_part 4 $(1) $(2) \
+  --level paola_lwr 1 $(call measure_final,paola_lwr).def $(call measure_placed,paola_lwr) \
+  --pattern '$(HOLD_BUFFER_PATTERN)' --limit $(3) --report $(4).rpt --summary $(4).txt
+
+.PHONY: measure-hold-area measure-hold-area-selftest
+measure-hold-area: $(call measure_final,render_part).def $(call measure_final,paola_lwr).def scripts/hold_area.py
+	@mkdir -p $(MEASURE_OUT)
+	$(call measure_hold,$(call measure_final,render_part).def,$(call measure_placed,render_part),$(HOLD_AREA_LIMIT),$(MEASURE_OUT)/hold_area)
+
+# Self-test: a limit below the measured area, and a placed view that already
+# holds the hold buffers, so the name no longer singles them out
+measure-hold-area-selftest: $(call measure_final,render_part).def $(call measure_final,paola_lwr).def scripts/hold_area.py
+	@mkdir -p $(MEASURE_SELFTEST)/hold
+	@echo "hold-buffer area against a limit of 0.1%, which must fail"
+	@! $(call measure_hold,$<,$(call measure_placed,render_part),0.001,$(MEASURE_SELFTEST)/hold/limit) > $(MEASURE_SELFTEST)/hold/limit.log 2>&1
+	@grep -q "of the cell area, over" $(MEASURE_SELFTEST)/hold/limit.log
+	@echo "hold-buffer area with the final DEF as the placed one, which must fail"
+	@! $(call measure_hold,$<,$<,$(HOLD_AREA_LIMIT),$(MEASURE_SELFTEST)/hold/placed) > $(MEASURE_SELFTEST)/hold/placed.log 2>&1
+	@grep -q "matches the hold-buffer name but exists in" $(MEASURE_SELFTEST)/hold/placed.log
+	@echo "measure-hold-area self-test: both bad inputs failed"
+
+# Utilization of each level
+measure_utilization = LEVEL=$(1) DEF=$(2) FLOW_DIR=flow PARTITION_VIEWS=$(MEASURE_VIEWS) OUT_DIR=$(3) \
+  UTILIZATION_LIMITS="$(4)" $(MEASURE_TIME) $(MEASURE_OPENROAD) -no_splash -exit scripts/utilization.tcl \
+  > $(3)/utilization_$(1).log 2>&1 || { tail -5 $(3)/utilization_$(1).log; exit 1; }
+
+.PHONY: measure-utilization measure-utilization-selftest
+measure-utilization: $(foreach level,render_part paola_lwr,$(call measure_final,$(level)).def) scripts/utilization.tcl
+	@mkdir -p $(MEASURE_OUT)
+	@$(call measure_utilization,render_part,$(call measure_final,render_part).def,$(MEASURE_OUT))
+	@$(call measure_utilization,paola_lwr,$(call measure_final,paola_lwr).def,$(MEASURE_OUT))
+	@cat $(MEASURE_OUT)/utilization_render_part.txt $(MEASURE_OUT)/utilization_paola_lwr.txt
+
+# Self-test: an upper limit below the measured figure, and a DEF cut short
+measure-utilization-selftest: $(call measure_final,render_part).def scripts/utilization.tcl
+	@mkdir -p $(MEASURE_SELFTEST)/utilization
+	@echo "utilization against an upper limit of 0.10, which must fail"
+	@! ( $(call measure_utilization,render_part,$<,$(MEASURE_SELFTEST)/utilization,0.0 0.10) )
+	@grep -q " FAIL$$" $(MEASURE_SELFTEST)/utilization/utilization_render_part.txt
+	@echo "utilization of a DEF cut short, which must fail"
+	@head -n 200 $< > $(MEASURE_SELFTEST)/utilization/cut.def
+	@rm -f $(MEASURE_SELFTEST)/utilization/utilization_render_part.txt
+	@! ( $(call measure_utilization,render_part,$(MEASURE_SELFTEST)/utilization/cut.def,$(MEASURE_SELFTEST)/utilization,) )
+	@test ! -e $(MEASURE_SELFTEST)/utilization/utilization_render_part.txt
+	@echo "measure-utilization self-test: both bad inputs failed"
+
+.PHONY: measure measure-selftest
+measure: flat-timing measure-clock measure-hold-area measure-utilization
+measure-selftest: flat-timing-selftest measure-clock-selftest measure-hold-area-selftest measure-utilization-selftest
