@@ -108,6 +108,27 @@ foreach round {1 2} {
   estimate_parasitics -placement
 }
 
+# An SRAM clock that still comes early takes a slower buffer, one step at
+# a time, while the step brings it nearer its target.
+foreach early $early_buffers {
+  lassign $early buffer target
+  foreach master $sram_clock_slower {
+    set arrival [get_property [get_pins [$buffer getName]/X] arrival_max_rise]
+    if {$arrival >= $target - $sram_clock_tolerance} {
+      break
+    }
+    set previous [$buffer getMaster]
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set slower [get_property [get_pins [$buffer getName]/X] arrival_max_rise]
+    if {abs($slower - $target) > abs($arrival - $target)} {
+      $buffer swapMaster $previous
+      estimate_parasitics -placement
+      break
+    }
+  }
+}
+
 # Result against the target
 # Repairs would take these for plain buffers.
 foreach early $early_buffers {
@@ -122,7 +143,7 @@ foreach {clock_port} [lsort -unique [lmap port [get_ports -quiet {core_clk ring_
 
 # Timing repair on the built tree
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin_early
 detailed_placement
 check_placement -verbose
 

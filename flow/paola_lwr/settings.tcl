@@ -102,9 +102,19 @@ set early_clock_masters [list $buffer_master]
 set early_clock_pins {A_CLK}
 set sram_clock_lead 0.40
 set sram_clock_buffer sg13g2_buf_8
+# Slower masters, tried in turn while an SRAM clock arrives too early
+set sram_clock_slower {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+set sram_clock_tolerance 0.05
 set sram_clock_buffer_delay 0.15
 set sram_clock_wire_cost 0.0005
-set hold_margin 0.1
+# Sign-off read the partition's functional hold 0.04 ns better than the flow
+# with a margin of 0.1 ns (0.137 ns at the fast corner), so 0.05 ns is kept.
+set hold_margin 0.05
+# Before routing, hold is repaired only where it fails by more than 0.05 ns.
+# The estimates read early paths sooner than extraction does, and padding
+# taken then stays: at the top it put delay cells on drain bits that met hold
+# by 0.1 ns once routed.
+set hold_margin_early -0.05
 
 # Partition clock trunk in the north band, 20 um above the partitions, and the
 # partition's latency from its clock pin to its register mean (the flat
