@@ -96,12 +96,17 @@ $(PARTITION_VIEWS)/render_part_%.lib: build/render_part/layout/finish.odb flow/r
 # Pictures of the placed levels
 # The layout tool draws none, so the DEF goes to the open tool's viewer.
 .PHONY: pictures
-pictures: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/layout/place.png)
+pictures: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/layout/place.png build/$(level)/layout/finish.png)
 
 $(foreach level,$(LAYOUT_LEVELS),build/$(level)/layout/place.png): build/%/layout/place.png: build/%/layout/place.odb flow/picture.tcl
 	LEVEL=$* DEF=build/$*/layout/place.def IMAGE=$@ FLOW_DIR=flow PARTITION_VIEWS=$(PARTITION_VIEWS) QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_splash -exit flow/picture.tcl > build/$*/layout/picture.out 2>&1 \
 	  || { tail -20 build/$*/layout/picture.out; exit 1; }
+
+$(foreach level,$(LAYOUT_LEVELS),build/$(level)/layout/finish.png): build/%/layout/finish.png: build/%/layout/finish.odb flow/picture.tcl
+	LEVEL=$* DEF=build/$*/layout/finish.def IMAGE=$@ FLOW_DIR=flow PARTITION_VIEWS=$(PARTITION_VIEWS) QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -no_splash -exit flow/picture.tcl > build/$*/layout/picture_finish.out 2>&1 \
+	  || { tail -20 build/$*/layout/picture_finish.out; exit 1; }
 
 # Floorplan and scan check of a placed level
 .PHONY: check-floorplan-render_part check-floorplan-paola_lwr
