@@ -48,8 +48,9 @@ that covers it. Bench runs are named by their ``+test`` plusarg
      - The retiming flop is part of the reset synchronizer wrapper, cleared
        by ``core_rst_n``, with the bypass mux after it; the partition's reset
        tree is driven directly by its ``core_rst_n``.
-     - ``paola_reset_sync``; the scan shift simulation through every chain of
-       the routed netlists follows with the chains.
+     - ``paola_reset_sync``; the scan shift simulation through all 24
+       chains of the routed netlists (``make scan-shift``), which loses no
+       bit, and the reset simulation from X (``make reset-x``).
    * - DR-4
      - With ``core_rst_n`` low for 10 us while the ring runs, a write frame
        raises a request that nobody acknowledges, and it executes after the
@@ -117,8 +118,10 @@ that covers it. Bench runs are named by their ``+test`` plusarg
      - The clock plan quotes DIN, books 0.9% of the 2% hold-buffer target for
        SRAM inputs, hangs the tile-read registers on their partition's
        branch, and gives partition outputs a minimum budget.
-     - Clock plan in the specification; the hold-buffer area is measured
-       after the first clock trees.
+     - Clock plan in the specification; ``make measure-hold-area`` on the
+       first full pass: 1.65% of the cell area, most of the top's on SRAM
+       DIN and address pins (run record of the first full pass). The
+       tile-read registers do not yet share a branch with their partition.
    * - DR-11
      - With mirrored partitions, banks appear as MY or R180 in the flat
        layout and break the R0-or-MX rule.
@@ -131,8 +134,9 @@ that covers it. Bench runs are named by their ``+test`` plusarg
      - minor
      - The partition area is derived from a flop count and Liberty areas,
        and the outline is fixed at RTL freeze within 7 mm2.
-     - The first synthesis's flop count and area (runs/synthesis.rst) and
-       the placed utilization of each level.
+     - The first synthesis's flop count and area (runs/synthesis.rst), the
+       placed utilization of each level, and the routed utilization
+       (``make measure-utilization``: render_part 67.1%).
    * - R2-1
      - Both copies of the block on the chip decode the same ring frames: a
        write of channel 0's tables changes channel 1's, and on a read both

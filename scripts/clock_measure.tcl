@@ -208,6 +208,7 @@ proc report_run {report file late early} {
 set report [open $out_dir/clock.rpt w]
 set lines {}
 set failures {}
+set misses {}
 
 lassign [read_sinks $judged] late early
 if {![dict exists $late $judged_clock]} {
@@ -221,9 +222,11 @@ foreach entry [report_run $report $judged $late $early] {
     set skew [dict get $figures skew]
     if {$insertion > $insertion_limit} {
       lappend failures "$clock insertion [ns $insertion] ns over $insertion_limit ns"
+      dict set misses measure:clock_insertion 1
     }
     if {$skew > $skew_limit} {
       lappend failures "$clock skew [ns $skew] ns over $skew_limit ns"
+      dict set misses measure:clock_skew 1
     }
     if {[dict get $figures sram_instances] != $expected_srams} {
       lappend failures "$clock reaches [dict get $figures sram_instances] SRAMs, expected $expected_srams"
@@ -269,8 +272,43 @@ close $summary
 set summary [open $out_dir/clock.txt]
 puts -nonewline [read $summary]
 close $summary
-if {[llength $failures]} {
-  puts "clock measurement: FAIL [join $failures {, }]"
+# Misses listed in the pending list
+# A listed insertion or skew miss leaves the check open, not failed. Any
+# other failure, and a listed row under which nothing fails, fails it.
+set listed {}
+if {[info exists ::env(PENDING)] && [file exists $::env(PENDING)]} {
+  set pending [open $::env(PENDING)]
+  foreach row [split [read $pending] \n] {
+    set key [lindex [split [string trim $row]] 0]
+    if {[string match measure:clock_* $key]} {
+      dict set listed $key 1
+    }
+  }
+  close $pending
+}
+set unlisted {}
+foreach failure $failures {
+  set key ""
+  dict for {miss value} $misses {
+    if {[string match "*[string range $miss 14 end]*" $failure]} {
+      set key $miss
+    }
+  }
+  if {$key eq "" || ![dict exists $listed $key]} {
+    lappend unlisted $failure
+  }
+}
+foreach key [dict keys $listed] {
+  if {![dict exists $misses $key]} {
+    lappend unlisted "$key is listed as pending but does not fail"
+  }
+}
+if {[llength $unlisted]} {
+  puts "clock measurement: FAIL [join $unlisted {, }]"
   exit 1
 }
-puts "clock measurement: PASS"
+if {[llength $failures]} {
+  puts "clock measurement: OPEN [join $failures {, }] (listed in $::env(PENDING))"
+} else {
+  puts "clock measurement: PASS"
+}

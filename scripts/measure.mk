@@ -77,7 +77,7 @@ CLOCK_INSERTION_LIMIT ?= 5.1
 CLOCK_SKEW_LIMIT ?= 0.7
 CLOCK_SRAM_TARGET ?= -0.40
 CLOCK_SRAMS ?= 24
-measure_clock = JUDGED=$(1) REPORTED="$(2)" OUT_DIR=$(3) INSERTION_LIMIT=$(4) SKEW_LIMIT=$(5) \
+measure_clock = PENDING=$(MEASURE_PENDING) JUDGED=$(1) REPORTED="$(2)" OUT_DIR=$(3) INSERTION_LIMIT=$(4) SKEW_LIMIT=$(5) \
   SRAM_TARGET=$(CLOCK_SRAM_TARGET) EXPECTED_SRAMS=$(CLOCK_SRAMS) PARTITIONS="$(MEASURE_PARTITIONS)" \
   $(MEASURE_TCLSH) scripts/clock_measure.tcl
 
@@ -95,7 +95,14 @@ measure-clock-selftest: $(MEASURE_OUT)/timing/func_slow.txt scripts/clock_measur
 	@awk '!done && $$2 == "flop" {$$5 = "INF"; done = 1} 1' $(MEASURE_OUT)/timing/func_slow.sinks > $(MEASURE_SELFTEST)/clock/unreached.sinks
 	@! $(call measure_clock,$(MEASURE_SELFTEST)/clock/unreached.sinks,,$(MEASURE_SELFTEST)/clock,$(CLOCK_INSERTION_LIMIT),$(CLOCK_SKEW_LIMIT)) > $(MEASURE_SELFTEST)/clock/unreached.log 2>&1
 	@grep -q "has no clock arrival" $(MEASURE_SELFTEST)/clock/unreached.log
-	@echo "measure-clock self-test: both bad inputs failed"
+	@echo "clock measurement with a pending row under which nothing fails, which must fail"
+	@printf 'measure:clock_insertion   stale row\n' > $(MEASURE_SELFTEST)/clock/stale_pending
+	@! PENDING=$(MEASURE_SELFTEST)/clock/stale_pending JUDGED=$(MEASURE_OUT)/timing/func_slow.sinks REPORTED= \
+	  OUT_DIR=$(MEASURE_SELFTEST)/clock INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  SRAM_TARGET=$(CLOCK_SRAM_TARGET) EXPECTED_SRAMS=$(CLOCK_SRAMS) PARTITIONS="$(MEASURE_PARTITIONS)" \
+	  $(MEASURE_TCLSH) scripts/clock_measure.tcl > $(MEASURE_SELFTEST)/clock/stale.log 2>&1
+	@grep -q "listed as pending but does not fail" $(MEASURE_SELFTEST)/clock/stale.log
+	@echo "measure-clock self-test: every bad input failed"
 
 # Hold-buffer area against a share of the cell area, the partition counted four times
 # The layout tool names the buffers of its hold repair holdN, as

@@ -46,3 +46,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped and stitched after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.acknowledge", "u_ring_node.request"]
+reason = "four-phase request and acknowledge between the ring node and the register file, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.address_high", "u_ring_node.address_low", "u_ring_node.data_high", "u_ring_node.data_low", "u_ring_node.access_write"]
+reason = "address, write data and direction are held in the ring domain from request up to acknowledge, and the register file reads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.read_data"]
+to = ["u_ring_node.out_data"]
+reason = "read data is held in the core domain while acknowledge is high, and the ring node loads it only after its synchronized acknowledge"
