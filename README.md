@@ -8,57 +8,84 @@ to the DAC interface exactly 10 cycles after the shot's trigger. It is built
 in IHP SG13G2 at 150 MHz as a top level, `paola_lwr`, with four copies of one
 hardened render partition, `render_part`, and 24 SRAMs in all.
 
-![paola_lwr after placement](doc/paola_lwr_placed.png)
+![paola_lwr routed, with its four render partitions](doc/paola_lwr_routed.png)
 
-The design is **not signed off**. This tree carries the full-size RTL, its
-testbench and reference model, constraints by mode, and both levels through
-placement. Clock trees, routing, GDS and the full sign-off run come next.
+Both levels go from RTL to GDS with scan chains, clock trees and routing.
+`render_part` passes the whole sign-off run (`SIGNOFF PASS`). `paola_lwr`
+is **not signed off** yet: its first whole run is recorded in
+runs/first_full_pass.rst, and what is still open stands in signoff/pending
+and below.
+
+**RTL freeze** is declared on the RTL of this commit. From here on an RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Targets against results
 
-Figures are from commit `f6e1c9d` of the RTL (placement records in runs/) and
-from the bench runs on the commit that carries this README, unless a row
-names another.
+Figures come from the layout that `make layout` builds on the commit that
+adds runs/first_full_pass.rst (`1456241`), measured by `make measure` and the
+sign-off runs recorded there, unless a row names another source.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, sustained workload | at most 544 cycles per shot | 516 | bench run `workload` (`FIGURE cycles_per_shot`) |
-| core clock, placed slow-corner setup, render_part | within 5% (WNS >= -0.33 ns) | -0.197 ns | runs/render_part_placement.rst |
-| core clock, placed slow-corner setup, paola_lwr | within 5% (WNS >= -0.33 ns) | -0.316 ns (commit `cf874a8`) | runs/paola_lwr_answer_register.rst |
-| cells per partition (estimate 28,000) | 56,000 ceiling | 19,683 at KERNEL_TAPS = 7 | runs/synthesis.rst |
-| cells at the top (estimate 20,000) | 40,000 ceiling | 6,181 | runs/synthesis.rst |
-| partition utilization | 66% to start | 65.8% of rows | runs/render_part_placement.rst |
-| die | 1.5:1 within 7 mm2 | 3,230 x 2,037 um, 6.58 mm2, 1.59:1 | doc/floorplan.rst |
-| setup and hold in every mode, skew 0.7 ns, insertion 5.1 ns, hold buffers under 2%, IR drop 3% | | not measured yet | |
+| core clock, setup, flat, slow corner, func | slack >= 0 at 6.666 ns | +0.573 ns (+0.706 ns across a partition boundary) | `make flat-timing` |
+| hold, flat, fast corner, func / shift | slack >= 0 | +0.059 ns / +0.050 ns | `make flat-timing` |
+| render_part sign-off, every check | SIGNOFF PASS | PASS, setup +0.566 ns, hold +0.066 ns | `signoff run signoff/render_part.toml` |
+| insertion from the subsystem clock pin | at most 5.1 ns | 2.461 ns | `make measure-clock` |
+| skew across both levels, flops and SRAM clock pins | at most 0.7 ns | **0.868 ns** (open) | `make measure-clock` |
+| one latency at the partition clock pin | one value for all four | 1.488 ns at each; pins within 11 ps | `make measure-clock` |
+| hold buffers | under 2% of the cell area | 1.65% | `make measure-hold-area` |
+| static IR drop, partition share | at most 2.0% | passes | render_part sign-off, group `ir` |
+| grid current density | within the LEF's DC limits | worst 0.19 of the limit (Metal1) | `make check-current-density-LEVEL` |
+| TopMetal2 spacing (TM2.bR) | no violation | none | `make check-tm2-LEVEL` |
+| partition utilization | 66% | 67.1% routed (cell area over core less macros and halos) | `make measure-utilization` |
+| coverage, lines and branches | 90% at both levels | passes | sign-off group `coverage` |
+| die | 1.5:1 within 7 mm2 | 3,230.40 x 2,037.42 um, 6.58 mm2, 1.59:1 | doc/floorplan.rst |
+
+## Outline at RTL freeze
+
+The partition keeps its width of 785.28 um, set by the banks and the
+corridor. At 66% of the core less macros and halos, the routed cell area of
+502,264 um2 needs 761,000 um2, which four more rows give: 785.28 x 1,549.80
+um. The top's width is set by four partitions and their 25 um channels,
+3,230.40 um. A 1.5:1 die is then 3,230.40 x 2,153.60 um (6.957 mm2). The
+partitions and the macro rows take 1,549.80 + 2 x 118 um of that height,
+so the two bands grow by about 100 um between them. The outline is stated
+here and built in the next pass; the layout of this commit still uses the
+placement outline.
 
 ## What is closed and what is open
 
 Closed:
-- The specification (doc/specification.rst), the interface document with the
-  register map and the bit-exact arithmetic (doc/interface.rst), and the
-  review table (doc/design_review.rst).
-- The bit-accurate reference model and the self-checking top-level testbench,
-  seven runs, all passing; the partition is tested where it stands. Mutants
-  pass at both levels.
-- The full-size RTL of both levels, equivalent to its synthesized netlists.
-- Both levels placed on the designed floorplan, the floorplan check and the
-  early sign-off passing at both levels.
+- The specification, the interface document and the review table in doc/;
+  the bit-accurate reference model and the self-checking testbench, seven
+  runs, all passing; mutants and coverage at both levels.
+- Full-size RTL, frozen. The synthesized and the final netlists of both
+  levels are proved equal to the RTL.
+- Scan: four chains in each partition, three core and one ring chain at the
+  top, 20 chains at the subsystem ports. The shift simulation of the routed
+  netlists loses no bit, and the reset simulation from X leaves no control
+  output unknown.
+- Clock trees to the clock plan, routing and GDS at both levels, the
+  partition's abstract and its timing views (one session a corner), and
+  flat timing met across both levels in both modes at both corners.
+- render_part passes every sign-off check.
 
 Open:
-- Placement results of the top move by a nanosecond with small netlist
-  changes (runs/paola_lwr_answer_register.rst); the clock-tree stage must
-  hold the register file in the north band by a region that takes its whole
-  cone.
-- Mutant survivors (seven at the top, three in the partition) still need
-  better tests; they are listed in runs/mutants.rst.
-- The die is 1.59:1, not 1.5:1, because the partitions came out 30% smaller
-  than planned; the outline is fixed at RTL freeze.
-- Metal5 straps exist only over the SRAMs, not in the top's bands.
-- Mutants, coverage, scan stitching and the scan shift simulation, clock
-  trees, routing, GDS, the full sign-off run, flat timing and the project's
-  own measurements.
-- No full sign-off run has been made yet, so signoff/pending does not exist
-  yet; the first run on a routed layout will list each miss there.
+- paola_lwr's whole sign-off run: its ring-core crossings were listed after
+  its first run (which failed only on crossings and had not finished DRC
+  when this README was written).
+- Skew is 0.868 ns against 0.7 ns (signoff/pending): the top's registers
+  spread 0.49 ns and one top SRAM clock arrives 0.54 ns early.
+- The top's tile-read registers do not share a clock branch with their
+  partition, as the plan wanted; hold across the boundary is met without it.
+- No antenna diodes at the partitions' edges at the top, and the kit's
+  stricter antenna deck was not run.
+- The top's IR run counts no power inside the partitions.
+- Four mutant survivors cannot be reached inside the interface contract
+  (runs/mutants.rst); the top's bench took 40.7 s on a loaded machine, over
+  the 40 s target.
+- The outline above is to be built, and the die is 1.59:1 until then.
 
 ## Using the repository
 
@@ -71,15 +98,25 @@ The test command, which CI runs from `.ci/run`, is
 
     make ci
 
-It synthesizes both levels, proves each netlist equal to its RTL, places both
-levels, runs the floorplan check (and its self-test on a bad input), the early
-sign-off of each level, the two-copy ring test, and
-`signoff run --only lock,design,bench,mutants` at both levels.
+It synthesizes both levels and proves each netlist equal to its RTL, places
+both levels and runs the floorplan check (with its self-test on a bad
+input) and the early sign-off of each level, runs the two-copy ring test and
+`signoff run --only lock,design,bench,mutants` at both levels, then takes
+both levels through detailed routing to GDS and runs
+`signoff run --only constrained,exceptions,macros,grid,routing,slack` on
+each (listed misses in signoff/pending leave a check open, any other fails
+it), proves each final netlist equal to the RTL, runs the scan shift and
+reset simulations of the routed netlists, the project's own measurements and
+the TopMetal2 check, and each of their self-tests.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS and runs
+the whole sign-off command at each level, the partition first, with the
+project's own checks.
 
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog: common wrappers, render_part, the top |
-| tb/ | reference model and testbench |
+| tb/ | reference model, testbench, netlist benches (tb/netlist) |
 | tests/ | the two-copy ring test |
 | constraints/ | SDC by level and mode |
 | flow/ | layout stages, one folder a level |
