@@ -154,5 +154,8 @@ What failed or went unchecked
   and the kit's stricter deck was not run.
 - The top's IR run gives the four partitions no power of their own, so the
   top's drop and its current densities leave out the partitions' current.
-- In the partition, global route leaves a few gcell edges over capacity in the
-  west corridor; the detailed route closes with no marker.
+- In the partition, global route ends with congestion (``GRT-0115``; after
+  the routed repair, ``GRT-9014: 45 gcell edges have more wires than free
+  tracks``), at the west corridor. The detailed route was started anyway and
+  closes with no marker, and sign-off's routing check passes. The corridor
+  stays the partition's tightest place and wants more width in the outline.

@@ -86,6 +86,9 @@ Open:
   (runs/mutants.rst); the top's bench took 40.7 s on a loaded machine, over
   the 40 s target.
 - The outline above is to be built, and the die is 1.59:1 until then.
+- The partition's west corridor ends global route with 45 gcell edges over
+  their free tracks; the detailed route closes it with no marker, but the
+  corridor wants more width in the outline.
 
 ## Using the repository
 
