@@ -56,7 +56,8 @@ signoff-paola_lwr: signoff-render_part
 # Everything from a clean checkout: both levels to GDS, the sign-off command
 # at each level, and the project's own checks of the routed netlists.
 signoff: layout $(addprefix equiv-final-,$(LEVELS)) netlist-sim measure \
-    $(addprefix check-tm2-,$(LEVELS)) $(addprefix check-current-density-,$(LEVELS)) signoff-render_part signoff-paola_lwr
+    $(addprefix check-tm2-,$(LEVELS)) $(addprefix check-current-density-,$(LEVELS)) check-antenna-strict-paola_lwr \
+    signoff-render_part signoff-paola_lwr
 
 # Continuous integration: the README's test command
 ci: synth equiv place-render_part place-paola_lwr \
@@ -64,4 +65,4 @@ ci: synth equiv place-render_part place-paola_lwr \
     early-render_part early-paola_lwr ring-pair ring-pair-selftest bench-render_part bench-paola_lwr \
     layout layout-checks-render_part layout-checks-paola_lwr $(addprefix equiv-final-,$(LEVELS)) \
     netlist-sim netlist-sim-selftest measure measure-selftest \
-    $(addprefix check-tm2-,$(LEVELS)) check-tm2-selftest check-current-density-selftest
+    $(addprefix check-tm2-,$(LEVELS)) check-tm2-selftest check-current-density-selftest check-antenna-strict-selftest

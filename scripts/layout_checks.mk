@@ -86,3 +86,17 @@ check-current-density-selftest:
 	$(call pg_expect_status,2,$(DENSITY_CHECK) $(PG_SELFTEST_DIR)/density/empty/VDD.current.csv,$(PG_SELFTEST_DIR)/density_empty.log,no segments)
 	$(call pg_expect_status,2,$(DENSITY_CHECK) $(PG_SELFTEST_DIR)/density/none/VDD.current.csv,$(PG_SELFTEST_DIR)/density_missing.log,No such file)
 	@echo "check-current-density-selftest: passed"
+
+# Antenna check of the top's GDS with the stricter deck, and its self-test
+# on a partition GDS cut to one metal stub on a gate, which must fail.
+.PHONY: check-antenna-strict-paola_lwr check-antenna-strict-selftest
+check-antenna-strict-paola_lwr: build/paola_lwr/final/paola_lwr.gds scripts/antenna_strict.sh
+	scripts/antenna_strict.sh paola_lwr $< build/measure/antenna
+
+check-antenna-strict-selftest: scripts/antenna_strict.sh scripts/antenna_bad_gds.py
+	@mkdir -p build/measure/antenna_selftest
+	$(PG_CHECK_PYTHON) scripts/antenna_bad_gds.py build/measure/antenna_selftest/bad.gds antenna_bad
+	! scripts/antenna_strict.sh antenna_bad build/measure/antenna_selftest/bad.gds build/measure/antenna_selftest \
+	  > build/measure/antenna_selftest/result.log 2>&1
+	grep -q "antenna antenna_bad: [1-9][0-9]* violations" build/measure/antenna_selftest/result.log
+	@echo "check-antenna-strict-selftest: the bad gate failed"
