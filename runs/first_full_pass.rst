@@ -150,8 +150,10 @@ What failed or went unchecked
 - The partition trunk is its own tree, so the top's tile-read registers do
   not share a branch with their partition's clock pin, as the plan wanted.
 - No antenna diodes stand at the partitions' edges at the top. Sign-off's
-  antenna check reads the partition's abstract, which has no antenna values,
-  and the kit's stricter deck was not run.
+  antenna check reads the partition's abstract, which has no antenna values.
+  The kit's deck with the diode credit for drivers taken out
+  (``make check-antenna-strict-paola_lwr``, 14 minutes) finds no violation in
+  the top's GDS with the partitions merged in.
 - The top's IR run gives the four partitions no power of their own, so the
   top's drop and its current densities leave out the partitions' current.
 - In the partition, global route ends with congestion (``GRT-0115``; after

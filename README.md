@@ -38,6 +38,7 @@ sign-off runs recorded there, unless a row names another source.
 | static IR drop, partition share | at most 2.0% | passes | render_part sign-off, group `ir` |
 | grid current density | within the LEF's DC limits | worst 0.19 of the limit (Metal1) | `make check-current-density-LEVEL` |
 | TopMetal2 spacing (TM2.bR) | no violation | none | `make check-tm2-LEVEL` |
+| antenna, top GDS with the partitions, stricter deck | no violation | none | `make check-antenna-strict-paola_lwr` |
 | partition utilization | 66% | 67.1% routed (cell area over core less macros and halos) | `make measure-utilization` |
 | coverage, lines and branches | 90% at both levels | passes | sign-off group `coverage` |
 | die | 1.5:1 within 7 mm2 | 3,230.40 x 2,037.42 um, 6.58 mm2, 1.59:1 | doc/floorplan.rst |
@@ -79,8 +80,10 @@ Open:
   spread 0.49 ns and one top SRAM clock arrives 0.54 ns early.
 - The top's tile-read registers do not share a clock branch with their
   partition, as the plan wanted; hold across the boundary is met without it.
-- No antenna diodes at the partitions' edges at the top, and the kit's
-  stricter antenna deck was not run.
+- No antenna diodes stand at the partitions' edges at the top. The kit's
+  antenna deck, run with the diode credit for drivers taken out
+  (`make check-antenna-strict-paola_lwr`), finds no violation in the top's
+  GDS, so none were added.
 - The top's IR run counts no power inside the partitions.
 - Four mutant survivors cannot be reached inside the interface contract
   (runs/mutants.rst); the top's bench took 40.7 s on a loaded machine, over
