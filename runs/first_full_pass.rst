@@ -124,6 +124,20 @@ without fillers).
     figures: ... power_mw=38.487 period_ns=6.666 setup_slack_ns=0.56624 hold_slack_ns=0.066322
     SIGNOFF PASS render_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
+``signoff run signoff/paola_lwr.toml`` on this layout, after its first run
+had failed only on the ring-core crossings, now listed:
+
+::
+
+    PASS  crossings    7 of 7 items passed, 27 s
+    PASS  slack        48 of 48 items passed, 89 s
+    PASS  routing      6 of 6 items passed, 265 s
+    PASS  lvs          11 of 11 items passed, 511 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 4545 s
+    figures: ... power_mw=172.7 period_ns=6.666 setup_slack_ns=0.56708 hold_slack_ns=0.043164
+    SIGNOFF PASS paola_lwr: 30 passed; not applicable: frozen, rebuilt, faults, record
+
 The project's own measurements (``make measure``), flat over both levels:
 
 ::

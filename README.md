@@ -10,11 +10,11 @@ hardened render partition, `render_part`, and 24 SRAMs in all.
 
 ![paola_lwr routed, with its four render partitions](doc/paola_lwr_routed.png)
 
-Both levels go from RTL to GDS with scan chains, clock trees and routing.
-`render_part` passes the whole sign-off run (`SIGNOFF PASS`). `paola_lwr`
-is **not signed off** yet: its first whole run is recorded in
-runs/first_full_pass.rst, and what is still open stands in signoff/pending
-and below.
+Both levels go from RTL to GDS with scan chains, clock trees and routing,
+and both pass the whole sign-off run (`SIGNOFF PASS` for `render_part` and
+for `paola_lwr`, runs/first_full_pass.rst). One target of the project's own
+measurements is still missed, the clock skew across both levels; it stands
+in signoff/pending, and what else is open is listed below.
 
 **RTL freeze** is declared on the RTL of this commit. From here on an RTL
 change needs a reason from a report, a review or a failing test.
@@ -31,12 +31,13 @@ sign-off runs recorded there, unless a row names another source.
 | core clock, setup, flat, slow corner, func | slack >= 0 at 6.666 ns | +0.573 ns (+0.706 ns across a partition boundary) | `make flat-timing` |
 | hold, flat, fast corner, func / shift | slack >= 0 | +0.059 ns / +0.050 ns | `make flat-timing` |
 | render_part sign-off, every check | SIGNOFF PASS | PASS, setup +0.566 ns, hold +0.066 ns | `signoff run signoff/render_part.toml` |
+| paola_lwr sign-off, every check | SIGNOFF PASS | PASS, setup +0.567 ns, hold +0.043 ns, 172.7 mW | `signoff run signoff/paola_lwr.toml` |
 | insertion from the subsystem clock pin | at most 5.1 ns | 2.461 ns | `make measure-clock` |
 | skew across both levels, flops and SRAM clock pins | at most 0.7 ns | **0.868 ns** (open) | `make measure-clock` |
 | one latency at the partition clock pin | one value for all four | 1.488 ns at each; pins within 11 ps | `make measure-clock` |
 | hold buffers | under 2% of the cell area | 1.65% | `make measure-hold-area` |
-| static IR drop, partition share | at most 2.0% | passes | render_part sign-off, group `ir` |
-| grid current density | within the LEF's DC limits | worst 0.19 of the limit (Metal1) | `make check-current-density-LEVEL` |
+| static IR drop, partition and top shares | at most 2.0% and 1.0% | passes at both levels | sign-off group `ir` |
+| grid current density | within the LEF's DC limits | worst 0.30 of the limit (render_part, Metal1); top 0.15, without the partitions' current | `make check-current-density-LEVEL` |
 | TopMetal2 spacing (TM2.bR) | no violation | none | `make check-tm2-LEVEL` |
 | antenna, top GDS with the partitions, stricter deck | no violation | none | `make check-antenna-strict-paola_lwr` |
 | partition utilization | 66% | 67.1% routed (cell area over core less macros and halos) | `make measure-utilization` |
@@ -70,12 +71,10 @@ Closed:
 - Clock trees to the clock plan, routing and GDS at both levels, the
   partition's abstract and its timing views (one session a corner), and
   flat timing met across both levels in both modes at both corners.
-- render_part passes every sign-off check.
+- Both levels pass every sign-off check, DRC and LVS included (the top's
+  DRC takes 76 minutes).
 
 Open:
-- paola_lwr's whole sign-off run: its ring-core crossings were listed after
-  its first run (which failed only on crossings and had not finished DRC
-  when this README was written).
 - Skew is 0.868 ns against 0.7 ns (signoff/pending): the top's registers
   spread 0.49 ns and one top SRAM clock arrives 0.54 ns early.
 - The top's tile-read registers do not share a clock branch with their
