@@ -174,4 +174,4 @@ What failed or went unchecked
   the routed repair, ``GRT-9014: 45 gcell edges have more wires than free
   tracks``), at the west corridor. The detailed route was started anyway and
   closes with no marker, and sign-off's routing check passes. The corridor
-  stays the partition's tightest place and wants more width in the outline.
+  stays the partition's tightest place.

@@ -90,7 +90,7 @@ Open:
 - The outline above is to be built, and the die is 1.59:1 until then.
 - The partition's west corridor ends global route with 45 gcell edges over
   their free tracks; the detailed route closes it with no marker, but the
-  corridor wants more width in the outline.
+  corridor stays the partition's tightest place.
 
 ## Using the repository
 
