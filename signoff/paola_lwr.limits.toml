@@ -93,3 +93,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_shot"
 max = 544
+
+# Outline fixed at RTL freeze: 3,230.40 x 2,153.60 um, 1.5:1, within 7 mm2
+[[goal]]
+figure = "die_area_um2"
+min = 6950000
+max = 6960300
