@@ -19,6 +19,19 @@ foreach name $partitions x $partition_x {
   puts "partition $name at $x $partition_y R0"
 }
 
+# Macro rows from the die's edges and the buffer's height
+set dbu [$block getDbUnitsPerMicron]
+set buffer_height [expr {[[[ord::get_db] findMaster $buffer_master] getHeight] / double($dbu)}]
+set partition_height [expr {[[[ord::get_db] findMaster $partition_master] getHeight] / double($dbu)}]
+set playback_row_y $macro_row_margin
+set tile_row_y [format %.2f [expr {[lindex $die_area 3] - $macro_row_margin - $buffer_height}]]
+set south_band [expr {$partition_y - $playback_row_y - $buffer_height}]
+set north_band [expr {$tile_row_y - $partition_y - $partition_height}]
+puts [format "bands: south %.2f um, north %.2f um, tile row at %.2f" $south_band $north_band $tile_row_y]
+if {$north_band < $north_band_least} {
+  error [format "north band of %.2f um is under its least height of %.2f um" $north_band $north_band_least]
+}
+
 # Partition that a buffer's read data reaches through at most a few cells
 proc reached_partition {inst depth} {
   global partition_master

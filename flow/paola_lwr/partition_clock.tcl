@@ -45,7 +45,8 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 set port_net [[$block findBTerm core_clk] getNet]
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set port_x [expr {[$port_box xCenter] / double($dbu)}]
-set trunk_y $partition_trunk_y
+set partition_top [expr {[[[lindex $partition_pins 0 1] getBBox] yMax] / double($dbu)}]
+set trunk_y [expr {$partition_top + $partition_trunk_offset}]
 set trunk_net [clock_net $block partition_clock_trunk]
 place_buffer $block $partition_trunk_buffer partition_clock_root $port_x $trunk_y $port_net $trunk_net
 foreach {side first second} {west 0 1 east 2 3} {
@@ -110,7 +111,7 @@ for {set chain_stage 0} {1} {incr chain_stage} {
     error "partition clock: $chain_stage chain stages leave the top's mean short of its target"
   }
   set stage_net [clock_net $block core_clk_delay_$chain_stage]
-  place_buffer $block $partition_chain_buffer core_clk_delay_${chain_stage}_buffer $chain_x [expr {$partition_trunk_y + 8.0}] \
+  place_buffer $block $partition_chain_buffer core_clk_delay_${chain_stage}_buffer $chain_x [expr {$trunk_y + 8.0}] \
     $tree_input $stage_net
   foreach iterm $root_loads {
     $iterm disconnect

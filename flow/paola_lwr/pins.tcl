@@ -6,6 +6,13 @@ place_pin -pin_name core_clk -layer [lindex $pin_layers_vertical end] \
 # Scene and test north, trigger and DAC south, ring west
 set_io_pin_constraint -region top:[join $north_span -] -pin_names [port_names $north_pins]
 set_io_pin_constraint -region bottom:[join $south_span -] -pin_names [port_names $south_pins]
+set partition_top 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set partition_top [expr {max($partition_top, [[$inst getBBox] yMax] / double([[ord::get_db_block] getDbUnitsPerMicron]))}]
+  }
+}
+set west_span [lmap offset $west_span_offset {expr {$partition_top + $offset}}]
 set_io_pin_constraint -region left:[join $west_span -] -pin_names [port_names $west_pins]
 
 # Buses stay together and in bit order

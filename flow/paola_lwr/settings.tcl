@@ -29,19 +29,25 @@ set rcx_rules $platform/rcx_patterns.rules
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Floorplan
-# 6710 sites by 537 rows of core inside a 3230.4 x 2037.42 um die (6.58 mm2).
+# 6710 sites by 568 rows of core inside a 3230.4 x 2153.6 um die (6.957 mm2,
+# 1.5 to 1).
 set site CoreSite
-set die_area  {0 0 3230.40 2037.42}
-set core_area {4.80 3.78 3225.60 2033.64}
+set row_height 3.78
+set die_area  {0 0 3230.40 2153.60}
+set core_area [list 4.80 $row_height 3225.60 \
+  [expr {$row_height * (1 + int(([lindex $die_area 3] - $row_height) / $row_height))}]]
 set signal_layers Metal2-TopMetal1
 set layer_adjustment {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # Partitions
-# Four columns in R0 with 24.96 um channels, centred on the die. The south
-# band is 127 um and the north band 123 um tall between the macro rows.
+# Four columns in R0 with 24.96 um channels, centred on the die, from row 93.
+# That leaves the south band 225 um between the playback row and the
+# partitions, for the four drain buses and the sums, and the north band the
+# rest of the height below the tile row (126 um).
 set partition_master render_part
 set partition_x {7.20 817.44 1627.68 2437.92}
-set partition_y 253.26
+set partition_y [expr {93 * $row_height}]
+set north_band_least 120.0
 set partition_halo 10.0
 
 # Buffers
@@ -49,9 +55,9 @@ set partition_halo 10.0
 # in rows of four with 10 um side gaps and a 60 um gap at the middle, where
 # the scene and DAC pins come through.
 set buffer_master RM_IHPSG13_1P_256x64_c2_bm_bist
+# Both rows keep 7.56 um from the die's edge.
 set buffer_x {6.24 800.72 1645.20 2439.68}
-set tile_row_y 1911.08
-set playback_row_y 7.56
+set macro_row_margin 7.56
 set buffer_halo 10.0
 # Rows end 30 um from a macro's side, which empties the channels and gaps.
 set row_cut_x 30.0
@@ -64,7 +70,8 @@ set south_pins {trig_* dac_*}
 set west_pins {ring_*}
 set north_span {1545 1685}
 set south_span {1565 1665}
-set west_span {1795 1900}
+# Ring pins over the north band, counted from the partitions' north edge
+set west_span_offset {7.0 112.0}
 
 # Power grid
 set rail_width 0.44
@@ -120,7 +127,7 @@ set hold_margin_early -0.05
 # partition's latency from its clock pin to its register mean (the flat
 # timing of the first full pass gave 1.50 to 1.54 ns at the slow corner).
 set partition_clock_pin core_clk
-set partition_trunk_y 1808.0
+set partition_trunk_offset 20.0
 set partition_trunk_buffer sg13g2_buf_16
 set partition_leaf_buffer sg13g2_buf_8
 set partition_clock_latency 1.52

@@ -25,10 +25,11 @@ foreach {corner stdcell sram} {
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Floorplan
-# 1632 sites by 404 rows of core, with a small margin for the edge pins.
+# 1632 sites by 408 rows of core, with a small margin for the edge pins.
 set site CoreSite
-set die_area  {0 0 785.28 1534.68}
-set core_area {0.96 3.78 784.32 1530.90}
+set row_height 3.78
+set die_area  {0 0 785.28 1549.80}
+set core_area [list 0.96 $row_height 784.32 [expr {[lindex $die_area 3] - $row_height}]]
 set signal_layers Metal2-Metal5
 set layer_adjustment {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 
@@ -37,14 +38,17 @@ set bank_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set bank_halo 10.0
 # From the south edge: drain band, bank pair B (band B between), bank pair A
 # (band A between), front end. Banks sit flush with the east core edge, so
-# the corridor along the west edge is 80.5 um wide. The drain band is 96 um
-# tall, because about 350 nets enter it from the corridor.
+# the corridor along the west edge is 80.5 um wide. Positions are counted in
+# rows from the die's south edge: the margin row, the drain band and the
+# lowest halo take 32 rows, a facing pair with its band and halos 66, and a
+# bank with the gap to the next pair 42.
 set bank_x 81.49
-set bank_rows {
-  {105.84 MX}
-  {355.32 R0}
-  {514.08 MX}
-  {763.56 R0}
+set drain_band_rows 32
+set bank_rows {}
+set bank_row $drain_band_rows
+foreach {orientation step} {MX 66 R0 42 MX 66 R0 0} {
+  lappend bank_rows [list [format %.2f [expr {$bank_row * $row_height}]] $orientation]
+  incr bank_row $step
 }
 
 # Pins
