@@ -138,6 +138,44 @@ close $report
 # Every port meets one buffer, so the ports' loads and drives stay as the
 # budgets assume. The chains are stitched first, so scan ports get theirs too.
 buffer_ports
+
+# Port buffers join the region that their port faces
+# A region keeps other cells out, so a buffer for a pin beside a band would
+# otherwise be legalized beyond the band, and its net would run out and back.
+# In the partition that put the south pins' buffers at the foot of the front
+# end and sent 200 drain bits up the corridor and down again.
+set core [$block getCoreArea]
+set joined 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$bterm getBPins]] == 0} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - 1)}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - 1)}]
+  set region ""
+  foreach candidate [$block getRegions] {
+    foreach region_box [$candidate getBoundaries] {
+      if {$x >= [$region_box xMin] && $x < [$region_box xMax] && $y >= [$region_box yMin] && $y < [$region_box yMax]} {
+        set region $candidate
+      }
+    }
+  }
+  if {$region eq ""} {
+    continue
+  }
+  set group [$block findGroup [$region getName]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+      $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+      incr joined
+    }
+  }
+}
+puts "port buffers: $joined joined the region that their port faces"
 detailed_placement
 
 check_placement -verbose
