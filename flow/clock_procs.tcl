@@ -32,14 +32,22 @@ proc clock_port {iterm} {
   return ""
 }
 
-# Mean arrival at the registers of one clock port, clock gates left out
-proc register_mean {block clock_port} {
+# Mean arrival at the registers of one clock port, clock gates left out,
+# optionally of those between two heights (um) alone
+proc register_mean {block clock_port {y_range {}}} {
+  set dbu [$block getDbUnitsPerMicron]
   set total 0.0
   set count 0
   foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || ![[$inst getMaster] isSequential] || [string match *lgcp* [[$inst getMaster] getName]]} {
       continue
+    }
+    if {[llength $y_range]} {
+      set y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
+      if {$y < [lindex $y_range 0] || $y >= [lindex $y_range 1]} {
+        continue
+      }
     }
     if {[clock_port $clock_pin] ne $clock_port} {
       continue
@@ -51,4 +59,322 @@ proc register_mean {block clock_port} {
     error "no registers on $clock_port"
   }
   return [expr {$total / $count}]
+}
+
+# Buffer of the clock network at a place, between two nets
+proc place_buffer {block master name x y input output} {
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {block name} {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Clock regions
+# The sinks inside a region's box leave the port net for a net of their own,
+# driven by a root and a head buffer at a given place, before the tree is
+# built. The builder grows a subtree below each head and balances it against
+# the rest. A chain of delay stages between root and head can move the
+# region's mean later, and changing it touches only the short nets there.
+# Each entry of regions is: name, box {x0 y0 x1 y1} and root place {x y}, um.
+proc make_clock_regions {block port_net regions master} {
+  set dbu [$block getDbUnitsPerMicron]
+  set roots {}
+  foreach {name box place} $regions {
+    lassign $box x0 y0 x1 y1
+    set net [clock_net $block clock_${name}]
+    set moved 0
+    foreach iterm [$port_net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set x [expr {$x / double($dbu)}]
+      set y [expr {$y / double($dbu)}]
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $iterm disconnect
+        $iterm connect $net
+        incr moved
+      }
+    }
+    set entry [clock_net $block clock_${name}_entry]
+    set root [place_buffer $block $master clock_${name}_root {*}$place $port_net $entry]
+    lassign $place x y
+    place_buffer $block $master clock_${name}_head [expr {$x + 6.0}] $y $entry $net
+    puts "clock region $name: $moved sinks below clock_${name}_root and clock_${name}_head"
+    lappend roots $name $root $box
+  }
+  return $roots
+}
+
+# Register mean of the sinks in a box
+proc region_mean {block clock_port box} {
+  lassign $box x0 y0 x1 y1
+  set dbu [$block getDbUnitsPerMicron]
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || ![[$inst getMaster] isSequential] || [string match *lgcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+      continue
+    }
+    if {[clock_port $clock_pin] ne $clock_port} {
+      continue
+    }
+    set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no registers of $clock_port in the box $box"
+  }
+  return [expr {$total / $count}]
+}
+
+# Delay stages before a chain's loads
+# A chain is named by its prefix. Stages are buffers PREFIX_N_buffer driving
+# nets PREFIX_N; stage 0 takes the chain's input net, and the loads hang on
+# the last stage. Adding a stage puts it after the last one, beside it;
+# removing one takes the last away.
+proc chain_stages {block prefix} {
+  set count 0
+  while {[$block findInst ${prefix}_${count}_buffer] ne "NULL"} {
+    incr count
+  }
+  return $count
+}
+
+proc add_chain_stage {block prefix input_net loads master x y} {
+  set count [chain_stages $block $prefix]
+  if {$count > 0} {
+    set last [$block findInst ${prefix}_[expr {$count - 1}]_buffer]
+    set input_net [[$last findITerm X] getNet]
+    set loads {}
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm getInst] ne $last} {
+        lappend loads $iterm
+      }
+    }
+    lassign [$last getLocation] last_x last_y
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {$last_x / double($dbu) + 6.0}]
+    set y [expr {$last_y / double($dbu)}]
+  }
+  set net [clock_net $block ${prefix}_$count]
+  set buffer [place_buffer $block $master ${prefix}_${count}_buffer $x $y $input_net $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend ::clock_touched_nets $input_net $net
+  return $buffer
+}
+
+proc remove_chain_stage {block prefix} {
+  set count [chain_stages $block $prefix]
+  if {$count == 0} {
+    return 0
+  }
+  set buffer [$block findInst ${prefix}_[expr {$count - 1}]_buffer]
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+  lappend ::clock_touched_nets $input_net
+  return 1
+}
+
+# Chains to a target mean
+# Each group is: name, box, chain prefix, chain input net, first loads and
+# the place of the first stage. A group whose register mean lies more than
+# 0.6 of a step from the target gains or loses stages, one at a time, with the
+# timing refreshed by the script in refresh after each. Target "latest" takes
+# the latest group's mean as it stands.
+proc clock_group_means {block clock_port groups} {
+  set means {}
+  foreach {name box prefix input_net loads place} $groups {
+    lappend means $name [format %.3f [region_mean $block $clock_port $box]]
+  }
+  return $means
+}
+
+proc balance_clock_groups {block clock_port groups target step master limit refresh} {
+  uplevel #0 $refresh
+  puts "clock balance: means [clock_group_means $block $clock_port $groups]"
+  if {$target eq "latest"} {
+    set target 0.0
+    foreach {name box prefix input_net loads place} $groups {
+      set target [expr {max($target, [region_mean $block $clock_port $box])}]
+    }
+  }
+  set changes 0
+  foreach {name box prefix input_net loads place} $groups {
+    for {set round 0} {1} {incr round} {
+      set mean [region_mean $block $clock_port $box]
+      set stages [chain_stages $block $prefix]
+      puts [format "clock balance: %s, %d stages, register mean %.3f ns, target %.3f ns" $name $stages $mean $target]
+      if {$mean < $target - 0.6 * $step && $stages < $limit} {
+        add_chain_stage $block $prefix $input_net $loads $master {*}$place
+      } elseif {$mean > $target + 0.6 * $step && $stages > 0} {
+        remove_chain_stage $block $prefix
+      } else {
+        break
+      }
+      incr changes
+      if {$round == 2 * $limit} {
+        error "clock balance: $name does not settle"
+      }
+      uplevel #0 $refresh
+      puts "clock balance: means [clock_group_means $block $clock_port $groups]"
+    }
+  }
+  return $changes
+}
+
+# Latency of the partition, from the file that its slow view's session wrote
+proc read_partition_latency {file} {
+  set channel [open $file]
+  set latency ""
+  while {[gets $channel line] >= 0} {
+    if {[lindex $line 0] eq "register_mean_ns"} {
+      set latency [lindex $line 1]
+    }
+  }
+  close $channel
+  if {![string is double -strict $latency]} {
+    error "no register_mean_ns in $file"
+  }
+  return $latency
+}
+
+# Stages a chain should have to bring its group to the target, with one
+# stage taken as step ns
+proc chain_plan {block clock_port groups target step limit} {
+  set plan {}
+  foreach {name box prefix input_net loads place} $groups {
+    set mean [region_mean $block $clock_port $box]
+    set stages [chain_stages $block $prefix]
+    set wanted $stages
+    if {abs($target - $mean) > 0.6 * $step} {
+      set wanted [expr {min($limit, max(0, $stages + round(($target - $mean) / $step)))}]
+    }
+    lappend plan $name [list $mean $stages $wanted]
+  }
+  return $plan
+}
+
+proc set_chain_length {block prefix input_net loads master place wanted} {
+  while {[chain_stages $block $prefix] < $wanted} {
+    add_chain_stage $block $prefix $input_net $loads $master {*}$place
+  }
+  while {[chain_stages $block $prefix] > $wanted} {
+    remove_chain_stage $block $prefix
+  }
+}
+
+# Group of a clock region, whose chain stands between its root and its head
+proc root_chain_group {block name box} {
+  set root [$block findInst clock_${name}_root]
+  set head [$block findInst clock_${name}_head]
+  if {$root eq "NULL" || $head eq "NULL"} {
+    error "no clock_${name}_root or clock_${name}_head in the database"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$root getLocation] x y
+  return [list $name $box clock_${name}_delay [[$root findITerm X] getNet] [list [$head findITerm A]] \
+    [list [expr {$x / double($dbu) + 6.0}] [expr {$y / double($dbu) + 4.0}]]]
+}
+
+# SRAM clock taps on the routed layout
+# Each early SRAM clock buffer is moved to the tree net whose arrival, with
+# the buffer's measured delay and a wire estimate added, comes nearest its
+# target, where that is nearer than the tap it has by more than 20 ps. Taps
+# farther than reach (um) are not taken, nor the nets of the region roots and
+# chains, whose loads would move the bands' means. The targets are given by
+# clock port.
+proc sram_tap_plan {block targets tolerance wire_cost reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set drivers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf* $name]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [string match clock_* [[$output getNet] getName]]} {
+      continue
+    }
+    lappend drivers [list [clock_port [$inst findITerm A]] [$output getNet] \
+      [get_property [get_pins $name/X] arrival_max_rise] {*}[$inst getLocation]]
+  }
+  set plan {}
+  foreach buffer [$block getInsts] {
+    set name [$buffer getName]
+    if {![string match early_clkbuf_* $name]} {
+      continue
+    }
+    set clock_port [clock_port [$buffer findITerm A]]
+    set target [dict get $targets $clock_port]
+    set arrival [get_property [get_pins $name/X] arrival_max_rise]
+    set delay [expr {$arrival - [get_property [get_pins $name/A] arrival_max_rise]}]
+    lassign [$buffer getLocation] x y
+    set error [expr {abs($arrival - $target)}]
+    set best ""
+    set best_error $error
+    set current [[$buffer findITerm A] getNet]
+    if {$error > $tolerance} {
+      foreach driver $drivers {
+        lassign $driver port net driver_arrival driver_x driver_y
+        if {$port ne $clock_port || $net eq $current} {
+          continue
+        }
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        if {$distance > $reach} {
+          continue
+        }
+        set guess [expr {abs($driver_arrival + $distance * $wire_cost + $delay - $target)}]
+        if {$guess < $best_error - 0.02} {
+          set best $net
+          set best_error $guess
+        }
+      }
+    }
+    lappend plan [list $buffer $arrival $target $best $best_error]
+  }
+  return $plan
+}
+
+proc apply_sram_taps {plan} {
+  set changes 0
+  foreach entry $plan {
+    lassign $entry buffer arrival target net
+    if {$net eq ""} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    incr changes
+  }
+  return $changes
 }

@@ -5,7 +5,13 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Placement regions end here
 # Clock and repair buffers join no region, and the regions would keep them
-# out of the bands, far from their registers.
+# out of the bands, far from their registers. The boxes of the clock regions
+# are kept.
+set region_boxes {}
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  dict set region_boxes [$region getName] [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+}
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }
@@ -32,7 +38,23 @@ foreach inst [$block getInsts] {
 if {[info exists partition_master]} {
   source $::env(FLOW_DIR)/$level/partition_clock.tcl
 } else {
+  # Each band gets a subtree below a root at its west end, where the clock
+  # comes down the corridor. One tree over all of them placed its upper
+  # levels by the middle of the bands and ran band A's clock through the
+  # corridor twice, 0.28 ns late.
+  set port_net [[$block findBTerm core_clk] getNet]
+  set regions {}
+  set front_bottom 0.0
+  foreach name $clock_regions {
+    set box [dict get $region_boxes $name]
+    set front_bottom [expr {max($front_bottom, [lindex $box 3])}]
+    lappend regions $name $box [list $clock_region_root_x [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]]
+  }
+  set region_roots [make_clock_regions $block $port_net $regions $clock_region_buffer]
+  set_dont_touch [get_cells {clock_*_root clock_*_head}]
   clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+
+  set_dont_touch [get_nets {clock_*_entry}]
 }
 
 # Constraints again, now that the port budgets can find the mean arrival

@@ -23,7 +23,7 @@ if {$::env(PREVIOUS) eq ""} {
 }
 # Corners: the slow one up to placement, slow and fast from the clock tree
 # on, so that hold is repaired where it is tightest.
-if {$stage in {cts route finish}} {
+if {$stage in {cts route eco finish}} {
   define_corners slow fast
   foreach corner {slow fast} {
     foreach lib [dict get $corner_libs $corner] {
@@ -40,7 +40,7 @@ if {$::env(PREVIOUS) eq ""} {
   link_design $level
 }
 # Port budgets count from the built tree's mean arrival
-if {$stage in {route finish}} {
+if {$stage in {route eco finish}} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC)

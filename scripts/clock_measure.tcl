@@ -200,6 +200,39 @@ proc report_run {report file late early} {
                         [ns [tcl::mathfunc::min {*}$values]] [ns [tcl::mathfunc::max {*}$values]]]
       }
     }
+
+    # Arrival by group of sinks
+    set groups [dict create]
+    foreach kind {flop sram} {
+      if {![dict exists $late $clock $kind]} {
+        continue
+      }
+      dict for {owner pins} [dict get $late $clock $kind] {
+        dict for {pin time} $pins {
+          if {$kind eq "flop"} {
+            set group [expr {$owner eq "top" ? "top registers" : "partition registers"}]
+          } elseif {$owner ne "top"} {
+            set group banks
+          } elseif {[string match *tile* $pin]} {
+            set group "tile buffers"
+          } elseif {[string match *playback* $pin]} {
+            set group "playback buffers"
+          } else {
+            set group "other SRAMs"
+          }
+          dict lappend groups $group $time
+        }
+      }
+    }
+    puts $report ""
+    puts $report [format "%-20s %6s %10s %10s %10s" group pins mean earliest latest]
+    foreach group {"partition registers" banks "top registers" "tile buffers" "playback buffers" "other SRAMs"} {
+      if {[dict exists $groups $group]} {
+        set values [dict get $groups $group]
+        puts $report [format "%-20s %6d %10s %10s %10s" $group [llength $values] [ns [mean $values]] \
+                        [ns [tcl::mathfunc::min {*}$values]] [ns [tcl::mathfunc::max {*}$values]]]
+      }
+    }
     lappend summary [list $clock $figures]
   }
   return $summary

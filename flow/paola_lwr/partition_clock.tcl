@@ -1,28 +1,16 @@
-# Partition clock trunk and the top tree's delay
+# Partition clock trunk and the top's band trees
 #
 # The partitions' clock pins leave the tree builder's hands, because their
 # timing views state the latency to the clock gates, about 0.5 ns short of
 # the latency to the registers. Each pin gets a leaf buffer fed by a balanced
 # trunk from the clock port (root, one branch buffer between each pair of
-# partitions, one leaf buffer a pin). The top's own tree is then delayed at
-# its root by a chain of buffers, until its register mean lies one partition
-# latency after the partition pins, so that both levels share one mean.
-
-proc place_buffer {block master name x y input output} {
-  set dbu [$block getDbUnitsPerMicron]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $output
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-proc clock_net {block name} {
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  return $net
-}
+# partitions, one leaf buffer a pin). The south band's sinks hang below a
+# root of their own, reached by one long wire down the middle channel. Each
+# band is then delayed by a chain of buffers, at the port for the north band
+# and before its root for the south band, until its register mean lies one
+# partition latency after the partition pins, so that both levels share one
+# mean. The placement estimate reads the long wire about 0.3 ns slower than
+# the router builds it, so the chains are set again on the routed layout.
 
 # Partition pins off the tree
 set partition_pins {}
@@ -38,15 +26,30 @@ if {[llength $partition_pins] != 4} {
   error "partition clock: found [llength $partition_pins] partitions, expected 4"
 }
 
-# The tree for the top's own sinks
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+# The partition's latency, from its own timing view's session
+set partition_clock_latency [read_partition_latency $partition_views/render_part_slow_clock.txt]
+puts "partition clock: latency $partition_clock_latency ns from the partition's slow view"
 
-# Trunk: root below the port, branches between partition pairs, leaves at the pins
+# Each band's sinks below a root of their own: the north band's beside the
+# trunk, the south band's below the port at the far end of the long wire
 set port_net [[$block findBTerm core_clk] getNet]
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set port_x [expr {[$port_box xCenter] / double($dbu)}]
 set partition_top [expr {[[[lindex $partition_pins 0 1] getBBox] yMax] / double($dbu)}]
+set partition_bottom [expr {[[[lindex $partition_pins 0 1] getBBox] yMin] / double($dbu)}]
 set trunk_y [expr {$partition_top + $partition_trunk_offset}]
+set south_box [list 0 0 [lindex $die_area 2] $partition_bottom]
+set north_box [list 0 $partition_bottom [lindex $die_area 2] [lindex $die_area 3]]
+make_clock_regions $block $port_net [list \
+  north_band $north_box [list [expr {$port_x + 6.0}] [expr {$trunk_y + 8.0}]] \
+  south_band $south_box [list $port_x [expr {$partition_bottom - $partition_halo - 20.0}]]] \
+  $partition_trunk_buffer
+set_dont_touch [get_cells {clock_*_band_root clock_*_band_head}]
+
+# The trees for the top's own sinks
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+
+# Trunk: root below the port, branches between partition pairs, leaves at the pins
 set trunk_net [clock_net $block partition_clock_trunk]
 place_buffer $block $partition_trunk_buffer partition_clock_root $port_x $trunk_y $port_net $trunk_net
 foreach {side first second} {west 0 1 east 2 3} {
@@ -70,57 +73,24 @@ foreach {side first second} {west 0 1 east 2 3} {
   }
 }
 
-# Delay chain at the root of the top's tree
-# Stages are added next to the tree's root while the top's register mean
-# stays short of its target.
-set root_loads {}
-foreach iterm [$port_net getITerms] {
-  if {[[$iterm getInst] getName] ne "partition_clock_root"} {
-    lappend root_loads $iterm
-  }
-}
-
+# Delay chains of the two bands, after their roots
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/clocked.tcl
-
-proc partition_pin_mean {} {
-  global partition_pins partition_clock_pin
-  set total 0.0
-  foreach pin $partition_pins {
-    lassign $pin x inst
-    set total [expr {$total + [get_property [get_pins [$inst getName]/$partition_clock_pin] arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $partition_pins]}]
+detailed_placement
+estimate_parasitics -placement
+set pin_mean 0.0
+foreach pin $partition_pins {
+  lassign $pin x inst
+  set pin_mean [expr {$pin_mean + [get_property [get_pins [$inst getName]/$partition_clock_pin] arrival_max_rise] / 4.0}]
 }
-
-set tree_input $port_net
-set chain_x [expr {$port_x + 6.0}]
-for {set chain_stage 0} {1} {incr chain_stage} {
-  detailed_placement
-  estimate_parasitics -placement
-  set pin_mean [partition_pin_mean]
-  set top_mean [register_mean $block core_clk]
-  set target [expr {$pin_mean + $partition_clock_latency}]
-  puts [format "partition clock: %d chain stages, pins %.3f ns, top register mean %.3f ns, target %.3f ns" \
-    $chain_stage $pin_mean $top_mean $target]
-  if {$top_mean + $partition_chain_step / 2.0 >= $target} {
-    break
-  }
-  if {$chain_stage == $partition_chain_limit} {
-    error "partition clock: $chain_stage chain stages leave the top's mean short of its target"
-  }
-  set stage_net [clock_net $block core_clk_delay_$chain_stage]
-  place_buffer $block $partition_chain_buffer core_clk_delay_${chain_stage}_buffer $chain_x [expr {$trunk_y + 8.0}] \
-    $tree_input $stage_net
-  foreach iterm $root_loads {
-    $iterm disconnect
-    $iterm connect $stage_net
-  }
-  set tree_input $stage_net
-  set chain_x [expr {$chain_x + 6.0}]
-}
+set target [expr {$pin_mean + $partition_clock_latency}]
+puts [format "partition clock: pins %.3f ns, target of the top's register mean %.3f ns" $pin_mean $target]
+set groups [concat [root_chain_group $block north_band $north_box] [root_chain_group $block south_band $south_box]]
+unset_dont_touch [get_cells {clock_*_band_head}]
+balance_clock_groups $block core_clk $groups $target $partition_chain_step $partition_chain_buffer $partition_chain_limit \
+  {detailed_placement; estimate_parasitics -placement}
 
 # Repairs would take the trunk and the chain for plain buffers
-set_dont_touch [get_cells {partition_clock_* core_clk_delay_*}]
-set_dont_touch [get_nets {partition_clock_* core_clk_delay_*}]
+set_dont_touch [get_cells {partition_clock_* clock_*_band_*}]
+set_dont_touch [get_nets {partition_clock_* clock_*_band*}]

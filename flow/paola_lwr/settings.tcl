@@ -114,6 +114,10 @@ set sram_clock_slower {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1
 set sram_clock_tolerance 0.05
 set sram_clock_buffer_delay 0.15
 set sram_clock_wire_cost 0.0005
+# On the routed layout an SRAM clock buffer may move to a tap this far away
+# (um). The playback buffers stand up to 800 um from the south band's upper
+# tree levels.
+set sram_clock_reach 1000.0
 # Sign-off read the partition's functional hold 0.04 ns better than the flow
 # with a margin of 0.1 ns (0.137 ns at the fast corner), so 0.05 ns is kept.
 set hold_margin 0.05
@@ -123,16 +127,13 @@ set hold_margin 0.05
 # by 0.1 ns once routed.
 set hold_margin_early -0.05
 
-# Partition clock trunk in the north band, 20 um above the partitions, and the
-# partition's latency from its clock pin to its register mean (the flat
-# timing of the first full pass gave 1.50 to 1.54 ns at the slow corner).
+# Partition clock trunk in the north band, 20 um above the partitions
 set partition_clock_pin core_clk
 set partition_trunk_offset 20.0
 set partition_trunk_buffer sg13g2_buf_16
 set partition_leaf_buffer sg13g2_buf_8
-set partition_clock_latency 1.52
 set partition_chain_buffer sg13g2_buf_4
-set partition_chain_step 0.12
+set partition_chain_step 0.13
 set partition_chain_limit 16
 
 # Final views

@@ -90,6 +90,11 @@ set trunk_buffer sg13g2_buf_16
 # SRAM clock pins join the tree 0.40 ns ahead of the register mean, through
 # a buffer of their own.
 set cts_cluster_size 8
+# Each band gets its subtree from a root at the west end of the band, in the
+# corridor's rows.
+set clock_regions {band_a band_b drain_band}
+set clock_region_root_x 40.0
+set clock_region_buffer sg13g2_buf_16
 set cts_max_skew 0.3
 set early_clock_masters [list $bank_master]
 set early_clock_pins {A_CLK B_CLK}
@@ -100,6 +105,8 @@ set sram_clock_slower {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1
 set sram_clock_tolerance 0.05
 set sram_clock_buffer_delay 0.15
 set sram_clock_wire_cost 0.0005
+# On the routed layout an SRAM clock buffer may move to a tap this far away (um)
+set sram_clock_reach 400.0
 # Sign-off read the partition's functional hold 0.04 ns better than the flow
 # with a margin of 0.1 ns (0.137 ns at the fast corner), so 0.05 ns is kept.
 set hold_margin 0.05
