@@ -7,7 +7,7 @@
 LAYOUT_TOOL ?= laypnr
 LAYOUT_THREADS ?= 8
 PICTURE_TOOL ?= openroad
-LAYOUT_STAGES := floorplan macros pins scan grid place stitch cts route finish
+LAYOUT_STAGES := floorplan macros pins scan grid place stitch cts route eco finish
 LAYOUT_LEVELS := render_part paola_lwr
 
 NETLIST_render_part ?= build/render_part/synth/render_part.v
@@ -57,9 +57,10 @@ $(eval $(call layout_stage,render_part,scan,pins,flow/scan_swap.tcl))
 $(eval $(call layout_stage,render_part,grid,scan))
 $(eval $(call layout_stage,render_part,place,grid))
 $(eval $(call layout_stage,render_part,stitch,place,flow/stitch.tcl flow/clock_procs.tcl))
-$(eval $(call layout_stage,render_part,cts,stitch,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl))
-$(eval $(call layout_stage,render_part,route,cts,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl))
-$(eval $(call layout_stage,render_part,finish,route,flow/clocked.tcl))
+$(eval $(call layout_stage,render_part,cts,stitch,flow/cts.tcl flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl))
+$(eval $(call layout_stage,render_part,route,cts,flow/route.tcl flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl))
+$(eval $(call layout_stage,render_part,eco,route,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/eco.tcl flow/render_part/clock_eco.tcl))
+$(eval $(call layout_stage,render_part,finish,eco,flow/finish.tcl flow/clocked.tcl))
 $(eval $(call layout_stage,paola_lwr,floorplan,,$(NETLIST_paola_lwr) $(LAYOUT_INPUTS_paola_lwr)))
 $(eval $(call layout_stage,paola_lwr,macros,floorplan))
 $(eval $(call layout_stage,paola_lwr,pins,macros))
@@ -67,9 +68,10 @@ $(eval $(call layout_stage,paola_lwr,scan,pins,flow/scan_swap.tcl))
 $(eval $(call layout_stage,paola_lwr,grid,scan))
 $(eval $(call layout_stage,paola_lwr,place,grid))
 $(eval $(call layout_stage,paola_lwr,stitch,place,flow/stitch.tcl flow/clock_procs.tcl))
-$(eval $(call layout_stage,paola_lwr,cts,stitch,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/paola_lwr/partition_clock.tcl))
-$(eval $(call layout_stage,paola_lwr,route,cts,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl))
-$(eval $(call layout_stage,paola_lwr,finish,route,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl $(PARTITION_GDS)))
+$(eval $(call layout_stage,paola_lwr,cts,stitch,flow/cts.tcl flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/paola_lwr/partition_clock.tcl))
+$(eval $(call layout_stage,paola_lwr,route,cts,flow/route.tcl flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl))
+$(eval $(call layout_stage,paola_lwr,eco,route,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/eco.tcl flow/paola_lwr/clock_eco.tcl))
+$(eval $(call layout_stage,paola_lwr,finish,eco,flow/finish.tcl flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl $(PARTITION_GDS)))
 
 .PHONY: place-render_part place-paola_lwr
 place-render_part: build/render_part/layout/place.odb
