@@ -32,6 +32,32 @@ proc clock_port {iterm} {
   return ""
 }
 
+# Whether a clock gate stands between a clock pin and its port
+proc behind_clock_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 # Mean arrival at the registers of one clock port, clock gates left out,
 # optionally of those between two heights (um) alone
 proc register_mean {block clock_port {y_range {}}} {
@@ -310,8 +336,13 @@ proc root_chain_group {block name box} {
 # the buffer's measured delay and a wire estimate added, comes nearest its
 # target, where that is nearer than the tap it has by more than 20 ps. Taps
 # farther than reach (um) are not taken, nor the nets of the region roots and
-# chains, whose loads would move the bands' means. The targets are given by
-# clock port.
+# chains, whose loads would move the bands' means, nor a net behind a clock
+# gate, which would stop the SRAM's clock with the gate. A move that left the
+# buffer farther from its target is taken back in the next round. The targets
+# are given by clock port.
+set ::sram_tap_history {}
+set ::sram_tap_frozen {}
+
 proc sram_tap_plan {block targets tolerance wire_cost reach} {
   set dbu [$block getDbUnitsPerMicron]
   set drivers {}
@@ -321,7 +352,8 @@ proc sram_tap_plan {block targets tolerance wire_cost reach} {
       continue
     }
     set output [$inst findITerm X]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || [string match clock_* [[$output getNet] getName]]} {
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [string match clock_* [[$output getNet] getName]]
+        || [behind_clock_gate $output]} {
       continue
     }
     lappend drivers [list [clock_port [$inst findITerm A]] [$output getNet] \
@@ -342,6 +374,20 @@ proc sram_tap_plan {block targets tolerance wire_cost reach} {
     set best ""
     set best_error $error
     set current [[$buffer findITerm A] getNet]
+
+    # A move that made things worse is taken back, and the buffer stays
+    if {[dict exists $::sram_tap_history $name]} {
+      lassign [dict get $::sram_tap_history $name] previous_net previous_error
+      if {$error > $previous_error + 0.01 && [$block findNet $previous_net] ne "NULL"} {
+        lappend plan [list $buffer $arrival $target [$block findNet $previous_net] $previous_error]
+        dict set ::sram_tap_frozen $name 1
+        continue
+      }
+    }
+    if {[dict exists $::sram_tap_frozen $name]} {
+      lappend plan [list $buffer $arrival $target "" $error]
+      continue
+    }
     if {$error > $tolerance} {
       foreach driver $drivers {
         lassign $driver port net driver_arrival driver_x driver_y
@@ -372,6 +418,9 @@ proc apply_sram_taps {plan} {
       continue
     }
     set input [$buffer findITerm A]
+    if {![dict exists $::sram_tap_frozen [$buffer getName]]} {
+      dict set ::sram_tap_history [$buffer getName] [list [[$input getNet] getName] [expr {abs($arrival - $target)}]]
+    }
     $input disconnect
     $input connect $net
     incr changes

@@ -67,10 +67,13 @@ estimate_parasitics -placement
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the tree
 # net whose arrival comes nearest the target once the buffer's delay is added.
 # The choice is made twice, the second time with the delay that was measured.
+# A net behind a clock gate is never taken, because the gate would stop the
+# SRAM's clock.
 set tree_drivers {}
 foreach inst [$block getInsts] {
   set output [$inst findITerm X]
-  if {[string match clkbuf* [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+  if {[string match clkbuf* [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
+      && ![behind_clock_gate $output]} {
     lappend tree_drivers [list [clock_port [$inst findITerm A]] [$output getNet] \
       [get_property [get_pins [$inst getName]/X] arrival_max_rise] {*}[$inst getLocation]]
   }

@@ -37,7 +37,7 @@ proc top_clock_target {} {
 
 # Chains first; the SRAM taps once the chains stand
 proc top_clock_plan {} {
-  global partition_chain_step partition_chain_limit sram_clock_lead sram_clock_tolerance sram_clock_wire_cost sram_clock_reach
+  global partition_chain_step partition_chain_limit sram_clock_lead sram_clock_eco_tolerance sram_clock_wire_cost sram_clock_reach
   set block [ord::get_db_block]
   set target [top_clock_target]
   set groups [top_clock_groups]
@@ -51,7 +51,7 @@ proc top_clock_plan {} {
     }
   }
   set taps [sram_tap_plan $block [dict create core_clk [expr {$target - $sram_clock_lead}]] \
-    $sram_clock_tolerance $sram_clock_wire_cost $sram_clock_reach]
+    $sram_clock_eco_tolerance $sram_clock_wire_cost $sram_clock_reach]
   foreach entry $taps {
     lassign $entry buffer arrival sram_target net guess
     puts [format "clock eco: %s arrives %.3f ns against %.3f ns%s" [$buffer getName] $arrival $sram_target \

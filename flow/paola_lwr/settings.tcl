@@ -112,6 +112,9 @@ set sram_clock_buffer sg13g2_buf_8
 # Slower masters, tried in turn while an SRAM clock arrives too early
 set sram_clock_slower {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 set sram_clock_tolerance 0.05
+# On the routed layout a tap moves only for a miss over 0.10 ns: a move rests on
+# a wire estimate, and smaller misses came out worse once routed.
+set sram_clock_eco_tolerance 0.10
 set sram_clock_buffer_delay 0.15
 set sram_clock_wire_cost 0.0005
 # On the routed layout an SRAM clock buffer may move to a tap this far away

@@ -3,10 +3,10 @@
 source $::env(FLOW_DIR)/clock_procs.tcl
 
 proc partition_tap_plan {} {
-  global sram_clock_lead sram_clock_tolerance sram_clock_wire_cost sram_clock_reach
+  global sram_clock_lead sram_clock_eco_tolerance sram_clock_wire_cost sram_clock_reach
   set block [ord::get_db_block]
   set target [expr {[register_mean $block core_clk] - $sram_clock_lead}]
-  set taps [sram_tap_plan $block [dict create core_clk $target] $sram_clock_tolerance $sram_clock_wire_cost $sram_clock_reach]
+  set taps [sram_tap_plan $block [dict create core_clk $target] $sram_clock_eco_tolerance $sram_clock_wire_cost $sram_clock_reach]
   foreach entry $taps {
     lassign $entry buffer arrival sram_target net guess
     puts [format "clock eco: %s arrives %.3f ns against %.3f ns%s" [$buffer getName] $arrival $sram_target \
