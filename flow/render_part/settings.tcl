@@ -103,6 +103,9 @@ set sram_clock_buffer sg13g2_buf_8
 # Slower masters, tried in turn while an SRAM clock arrives too early
 set sram_clock_slower {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 set sram_clock_tolerance 0.05
+# On the routed layout a tap moves only for a miss over 0.10 ns: a move rests on
+# a wire estimate, and smaller misses came out worse once routed.
+set sram_clock_eco_tolerance 0.10
 set sram_clock_buffer_delay 0.15
 set sram_clock_wire_cost 0.0005
 # On the routed layout an SRAM clock buffer may move to a tap this far away (um)
@@ -120,6 +123,10 @@ set hold_margin_early -0.05
 set shift_hold_inputs [dict create core_clk {core_rst_n tile_* drain_start cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 
 # Final views
+# Workload power of the partition from its own sign-off run (typical corner,
+# figure power_mw); the timing views carry it for the top's power and IR
+# runs, and make check-partition-power holds it to the run's figure.
+set partition_power_mw 38.54
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set lyt_file $platform/sg13g2.lyt
 set gds_files [list $platform/gds/sg13g2_stdcell.gds \
