@@ -22,6 +22,7 @@ equiv: $(addprefix equiv-,$(LEVELS))
 include tools/*.mk
 include scripts/measure.mk
 include scripts/layout_checks.mk
+include scripts/integration.mk
 
 # Sign-off command: bench, early checks
 SIGNOFF_CHECKS ?= lock,design,bench,mutants
@@ -65,4 +66,5 @@ ci: synth equiv place-render_part place-paola_lwr \
     early-render_part early-paola_lwr ring-pair ring-pair-selftest bench-render_part bench-paola_lwr \
     layout layout-checks-render_part layout-checks-paola_lwr $(addprefix equiv-final-,$(LEVELS)) \
     netlist-sim netlist-sim-selftest measure measure-selftest \
-    $(addprefix check-tm2-,$(LEVELS)) check-tm2-selftest check-current-density-selftest check-antenna-strict-selftest
+    $(addprefix check-tm2-,$(LEVELS)) check-tm2-selftest check-current-density-selftest check-antenna-strict-selftest \
+    lef-antenna-selftest pin-table-selftest
