@@ -337,13 +337,20 @@ proc root_chain_group {block name box} {
 # target, where that is nearer than the tap it has by more than 20 ps. Taps
 # farther than reach (um) are not taken, nor the nets of the region roots and
 # chains, whose loads would move the bands' means, nor a net behind a clock
-# gate, which would stop the SRAM's clock with the gate. A move that left the
-# buffer farther from its target is taken back in the next round. The targets
-# are given by clock port.
-set ::sram_tap_history {}
-set ::sram_tap_frozen {}
+# gate, which would stop the SRAM's clock with the gate. Where no tap comes
+# nearer, the buffer takes the master of sram_clock_buffer and
+# sram_clock_slower that comes nearest. Each buffer's best tap and master
+# so far are kept, and a buffer that came out worse goes back to them: after
+# the first return it only changes master, after the second it stays. Whoever moves the tree's arrivals otherwise must clear that memory
+# (forget_sram_taps). The targets are given by clock port. Each plan entry is
+# {buffer arrival target net guess master}, with net and master empty where
+# they stay.
+set ::sram_tap_best {}
+set ::sram_tap_reverted {}
 
 proc sram_tap_plan {block targets tolerance wire_cost reach} {
+  global sram_clock_buffer sram_clock_slower
+  set masters [concat $sram_clock_buffer $sram_clock_slower]
   set dbu [$block getDbUnitsPerMicron]
   set drivers {}
   foreach inst [$block getInsts] {
@@ -371,59 +378,102 @@ proc sram_tap_plan {block targets tolerance wire_cost reach} {
     set delay [expr {$arrival - [get_property [get_pins $name/A] arrival_max_rise]}]
     lassign [$buffer getLocation] x y
     set error [expr {abs($arrival - $target)}]
-    set best ""
-    set best_error $error
     set current [[$buffer findITerm A] getNet]
+    set master [[$buffer getMaster] getName]
 
-    # A move that made things worse is taken back, and the buffer stays
-    if {[dict exists $::sram_tap_history $name]} {
-      lassign [dict get $::sram_tap_history $name] previous_net previous_error
-      if {$error > $previous_error + 0.01 && [$block findNet $previous_net] ne "NULL"} {
-        lappend plan [list $buffer $arrival $target [$block findNet $previous_net] $previous_error]
-        dict set ::sram_tap_frozen $name 1
+    # Back to the best state where the last change made things worse
+    set same_state 0
+    if {[dict exists $::sram_tap_best $name]} {
+      lassign [dict get $::sram_tap_best $name] best_net best_master best_state_error
+      set same_state [expr {$best_net eq [$current getName] && $best_master eq $master}]
+      if {!$same_state && $error > $best_state_error + 0.01 && [$block findNet $best_net] ne "NULL"} {
+        set back_net [expr {$best_net eq [$current getName] ? "" : [$block findNet $best_net]}]
+        set back_master [expr {$best_master eq $master ? "" : $best_master}]
+        lappend plan [list $buffer $arrival $target $back_net $best_state_error $back_master]
+        # The plan is made more than once a round: count each bad state once
+        set state [list [$current getName] $master]
+        if {![dict exists $::sram_tap_reverted $name] || $state ni [dict get $::sram_tap_reverted $name]} {
+          dict lappend ::sram_tap_reverted $name $state
+        }
         continue
       }
     }
-    if {[dict exists $::sram_tap_frozen $name]} {
-      lappend plan [list $buffer $arrival $target "" $error]
+    if {$same_state || ![dict exists $::sram_tap_best $name] || $error < [lindex [dict get $::sram_tap_best $name] 2]} {
+      dict set ::sram_tap_best $name [list [$current getName] $master $error]
+    }
+    set frozen [expr {[dict exists $::sram_tap_reverted $name] ? [llength [dict get $::sram_tap_reverted $name]] : 0}]
+    if {$frozen >= 2 || $error <= $tolerance} {
+      lappend plan [list $buffer $arrival $target "" $error ""]
       continue
     }
-    if {$error > $tolerance} {
-      foreach driver $drivers {
-        lassign $driver port net driver_arrival driver_x driver_y
-        if {$port ne $clock_port || $net eq $current} {
-          continue
-        }
-        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-        if {$distance > $reach} {
-          continue
-        }
-        set guess [expr {abs($driver_arrival + $distance * $wire_cost + $delay - $target)}]
-        if {$guess < $best_error - 0.02} {
-          set best $net
-          set best_error $guess
-        }
+
+    set best ""
+    set best_error $error
+    foreach driver [expr {$frozen ? {} : $drivers}] {
+      lassign $driver port net driver_arrival driver_x driver_y
+      if {$port ne $clock_port || $net eq $current} {
+        continue
+      }
+      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+      if {$distance > $reach} {
+        continue
+      }
+      set guess [expr {abs($driver_arrival + $distance * $wire_cost + $delay - $target)}]
+      if {$guess < $best_error - 0.02} {
+        set best $net
+        set best_error $guess
       }
     }
-    lappend plan [list $buffer $arrival $target $best $best_error]
+
+    # No nearer tap: the master that comes nearest, each timed in place on
+    # the extracted wires, if it gains over 20 ps
+    set new_master ""
+    if {$best eq ""} {
+      set master_error $error
+      set kept [$buffer isDoNotTouch]
+      $buffer setDoNotTouch 0
+      foreach candidate $masters {
+        if {$candidate eq $master} {
+          continue
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $candidate]
+        set candidate_error [expr {abs([get_property [get_pins $name/X] arrival_max_rise] - $target)}]
+        if {$candidate_error < $master_error - 0.02} {
+          set new_master $candidate
+          set master_error $candidate_error
+        }
+      }
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      $buffer setDoNotTouch $kept
+      if {$new_master ne ""} {
+        set best_error $master_error
+      }
+    }
+    lappend plan [list $buffer $arrival $target $best $best_error $new_master]
   }
   return $plan
+}
+
+proc forget_sram_taps {} {
+  set ::sram_tap_best {}
+  set ::sram_tap_reverted {}
 }
 
 proc apply_sram_taps {plan} {
   set changes 0
   foreach entry $plan {
-    lassign $entry buffer arrival target net
-    if {$net eq ""} {
-      continue
+    lassign $entry buffer arrival target net guess master
+    if {$net ne ""} {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $net
     }
-    set input [$buffer findITerm A]
-    if {![dict exists $::sram_tap_frozen [$buffer getName]]} {
-      dict set ::sram_tap_history [$buffer getName] [list [[$input getNet] getName] [expr {abs($arrival - $target)}]]
+    if {$master ne ""} {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
     }
-    $input disconnect
-    $input connect $net
-    incr changes
+    if {$net ne "" || $master ne ""} {
+      incr changes
+    }
   }
   return $changes
 }

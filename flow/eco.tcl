@@ -2,7 +2,7 @@
 #
 # ECO_HOLD_MARGIN (ns) replaces the level's hold_margin for this stage, for
 # instance 0.15 to see the repair act on hold misses, and ECO_ROUNDS (default
-# 3) bounds the rounds. A level's eco.tcl may define eco_clock_failures and
+# 6) bounds the rounds. A level's eco.tcl may define eco_clock_failures and
 # eco_clock_repair, which join the failures and the repair of each round.
 # Capacitance limits that no cell can meet are counted apart and start no
 # repair (eco_unmeetable_caps).
@@ -22,7 +22,7 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
 if {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne ""} {
   set eco_rounds $::env(ECO_ROUNDS)
 } else {
-  set eco_rounds 3
+  set eco_rounds 6
 }
 puts "eco: hold margin $eco_hold_margin ns, at most $eco_rounds rounds"
 

@@ -53,9 +53,10 @@ proc top_clock_plan {} {
   set taps [sram_tap_plan $block [dict create core_clk [expr {$target - $sram_clock_lead}]] \
     $sram_clock_eco_tolerance $sram_clock_wire_cost $sram_clock_reach]
   foreach entry $taps {
-    lassign $entry buffer arrival sram_target net guess
-    puts [format "clock eco: %s arrives %.3f ns against %.3f ns%s" [$buffer getName] $arrival $sram_target \
-      [expr {$net eq "" ? "" : [format ", to %s (%.3f ns off by estimate)" [$net getName] $guess]}]]
+    lassign $entry buffer arrival sram_target net guess master
+    puts [format "clock eco: %s arrives %.3f ns against %.3f ns%s%s" [$buffer getName] $arrival $sram_target \
+      [expr {$net eq "" ? "" : [format ", to %s (%.3f ns off by estimate)" [$net getName] $guess]}] \
+      [expr {$master eq "" ? "" : [format ", as %s (%.3f ns off)" $master $guess]}]]
   }
   return [list $groups $chains $chain_changes $taps]
 }
@@ -70,8 +71,8 @@ proc eco_clock_failures {} {
     }
   }
   foreach entry $taps {
-    lassign $entry buffer arrival target net
-    if {$net ne ""} {
+    lassign $entry buffer arrival target net guess master
+    if {$net ne "" || $master ne ""} {
       lappend failures [format "%s %.3f against %.3f" [$buffer getName] $arrival $target]
     }
   }
@@ -90,8 +91,9 @@ proc eco_clock_repair {} {
       set_chain_length $block $prefix $input_net $loads $partition_chain_buffer $place $wanted
       puts "clock eco: $name, $stages stages to $wanted"
     }
+    forget_sram_taps
   } else {
-    puts "clock eco: [apply_sram_taps $taps] SRAM clock buffers on other taps"
+    puts "clock eco: [apply_sram_taps $taps] SRAM clock buffers on other taps or masters"
   }
   set_dont_touch [get_cells {clock_*_band_* early_clkbuf_*}]
   set_dont_touch [get_nets {clock_*_band*}]

@@ -110,7 +110,7 @@ set early_clock_pins {A_CLK}
 set sram_clock_lead 0.40
 set sram_clock_buffer sg13g2_buf_8
 # Slower masters, tried in turn while an SRAM clock arrives too early
-set sram_clock_slower {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+set sram_clock_slower {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set sram_clock_tolerance 0.05
 # On the routed layout a tap moves only for a miss over 0.10 ns: a move rests on
 # a wire estimate, and smaller misses came out worse once routed.

@@ -8,9 +8,10 @@ proc partition_tap_plan {} {
   set target [expr {[register_mean $block core_clk] - $sram_clock_lead}]
   set taps [sram_tap_plan $block [dict create core_clk $target] $sram_clock_eco_tolerance $sram_clock_wire_cost $sram_clock_reach]
   foreach entry $taps {
-    lassign $entry buffer arrival sram_target net guess
-    puts [format "clock eco: %s arrives %.3f ns against %.3f ns%s" [$buffer getName] $arrival $sram_target \
-      [expr {$net eq "" ? "" : [format ", to %s (%.3f ns off by estimate)" [$net getName] $guess]}]]
+    lassign $entry buffer arrival sram_target net guess master
+    puts [format "clock eco: %s arrives %.3f ns against %.3f ns%s%s" [$buffer getName] $arrival $sram_target \
+      [expr {$net eq "" ? "" : [format ", to %s (%.3f ns off by estimate)" [$net getName] $guess]}] \
+      [expr {$master eq "" ? "" : [format ", as %s (%.3f ns off)" $master $guess]}]]
   }
   return $taps
 }
@@ -18,8 +19,8 @@ proc partition_tap_plan {} {
 proc eco_clock_failures {} {
   set failures {}
   foreach entry [partition_tap_plan] {
-    lassign $entry buffer arrival target net
-    if {$net ne ""} {
+    lassign $entry buffer arrival target net guess master
+    if {$net ne "" || $master ne ""} {
       lappend failures [format "%s %.3f against %.3f" [$buffer getName] $arrival $target]
     }
   }
@@ -29,6 +30,6 @@ proc eco_clock_failures {} {
 proc eco_clock_repair {} {
   set taps [partition_tap_plan]
   unset_dont_touch [get_cells early_clkbuf_*]
-  puts "clock eco: [apply_sram_taps $taps] SRAM clock buffers on other taps"
+  puts "clock eco: [apply_sram_taps $taps] SRAM clock buffers on other taps or masters"
   set_dont_touch [get_cells early_clkbuf_*]
 }
