@@ -92,6 +92,13 @@ proc eco_clock_repair {} {
       puts "clock eco: $name, $stages stages to $wanted"
     }
     forget_sram_taps
+
+    # The port budgets count from a register near the mean, which the chains
+    # have moved, so the SDC is read again as the finish stage reads it.
+    uplevel #0 {
+      read_sdc $::env(SDC)
+      source $::env(FLOW_DIR)/clocked.tcl
+    }
   } else {
     puts "clock eco: [apply_sram_taps $taps] SRAM clock buffers on other taps or masters"
   }
