@@ -270,103 +270,13 @@ document (Resets).
 Clock plan
 ----------
 
-One latency at the partition's ``core_clk`` pin holds for all four instances,
-because they are copies of one layout and the top delivers the four pins within
-50 ps of each other. Registers of both levels then share one mean arrival, and
-every port budget counts from it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - first target (slow corner)
-     - flat timing, slow corner
-     - requirement
-   * - partition pin to register mean
-     - 1.6 ns
-     - 1.488 ns, each of the four
-     - one value for all four
-   * - partition pins, spread
-     - 50 ps
-     - 11 ps (0.640 to 0.651 ns)
-     -
-   * - subsystem pin to register mean
-     - 3.5 ns
-     - 2.131 ns (top), 2.127 to 2.139 ns (partitions)
-     - insertion 5.1 ns at most
-   * - insertion
-     -
-     - 2.461 ns
-     - 5.1 ns at most
-   * - SRAM clock pins, both levels
-     - 0.40 ns before the register mean
-     - 0.34 ns before it on average (partitions 0.34 to 0.35, top 0.33, the
-       top's spread 0.14 to 0.54)
-     - inside the skew figure
-   * - spread of the register clock pins
-     -
-     - 0.492 ns
-     -
-   * - spread of all sinks
-     - 0.55 ns
-     - 0.868 ns
-     - skew 0.7 ns at most
-
-The flat-timing column comes from ``make measure`` on the layout of the first
-full pass (run record of that pass). The skew target is missed: the top's
-registers spread 0.49 ns, where the plan allowed about 0.15 ns, and one top
-SRAM arrives 0.54 ns early. The miss stands in the pending list.
-
-The tree is built in two parts at the top, because the partition's timing
-view states its latency to the clock gates (about 1.0 ns) and not to the
-registers (1.49 ns). The partitions' clock pins hang on a trunk of their own,
-a root below the clock port, one branch buffer between each pair of
-partitions and one leaf buffer at each pin, so all four pins arrive alike.
-The top's own tree is delayed at its root by a chain of buffers until its
-register mean lies one partition latency after the pins (three stages). Each
-SRAM's clock pins get a buffer of their own, fed from the tree net whose
-arrival comes nearest the register mean less 0.40 ns.
-
-The SRAM clocks run early on purpose. The macros' clock-to-output is 5.15 to
-5.40 ns at the slow corner, so the read path needs the room. Their hold
-times are large: DIN needs 1.03 ns at the slow corner and 0.41 ns at the fast
-one, the address 0.85 and 0.34 ns. With the SRAM clock 0.40 ns early and about
-0.24 ns of clock-to-output on the driving flop, each DIN bit still needs about
-0.44 ns of delay at the slow corner, which is about one delay cell. For the
-1,344 SRAM data and address inputs of both levels that is about 21,400 um2, or
-0.9% of the cell area, and the 2% hold-buffer target carries it. The remaining
-1.1% covers the drain bus, the tile and configuration inputs and scan shift.
-
-The plan hung the top's tile-read registers for partition p on the same top
-branch as that partition's clock pin, so that OCV acts only below the branch
-point. The first full pass does not: the partition trunk is a tree of its
-own, so OCV acts on the whole way from the root. Flat timing still meets hold
-across the boundary with 0.21 ns at the fast corner. The drain bus has no
-shared branch either, so the partition's output budget states a minimum as
-well as a maximum.
-
-Hold buffers take 1.65% of the total cell area in the first full pass
-(37,914 um2 of 2,291,413 um2, the partition counted four times), against the
-2% target. The partition's share is 1.11% and the top's 5.52% of its own cells,
-most of them on the DIN and address pins of the top's eight SRAMs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - partition port budget
-     - least
-     - most
-   * - inputs, after the mean clock arrival
-     - 0.2 ns
-     - 2.5 ns
-   * - outputs, before the next mean arrival
-     - 0.2 ns
-     - 3.0 ns
-
-These are the budgets of the first full pass. Flat timing across both levels
-meets them at the slow and fast corners in both modes: setup slack 0.573 ns
-(0.706 ns on paths across a partition boundary) and hold slack 0.059 ns in
-functional mode, 0.050 ns in shift mode, at the fast corner.
+One latency at the partition's ``core_clk`` pin holds for all four
+instances, because they are copies of one layout and the top delivers the
+four pins together. Registers of both levels share one mean arrival, every
+port budget counts from it, and every SRAM clock runs 0.40 ns ahead of it.
+The trees, the arrivals at every SRAM clock pin, the port budgets and the
+hold arithmetic at the SRAM inputs are given, beside the figures of flat
+timing, in the clock plan document (PAOLA-LWR clock plan).
 
 Floorplan
 ---------
