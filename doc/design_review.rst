@@ -4,7 +4,8 @@ PAOLA-LWR design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who reported only faults that they could show
 with a failing case. A second reading of the plan later added three cases
-(R2-1 to R2-3). The table keeps each finding with the fix and the test or run
+(R2-1 to R2-3), and a reading of the first full layout added seven (F-1 to
+F-7). The table keeps each finding with the fix and the test or run
 that covers it. Bench runs are named by their ``+test`` plusarg
 (``tb/paola_tb.sv``).
 
@@ -165,3 +166,66 @@ that covers it. Bench runs are named by their ``+test`` plusarg
        reset and change only while the other side cannot be sampling them;
        the reset minimum lengths include that time.
      - Run ``reset`` (each reset in each cycle of a ring transfer).
+   * - F-1
+     - The top's IR run gives the four partitions no power, so its drop and
+       its current densities leave out most of the subsystem's current,
+       which flows through the top's TopMetal2 straps into the partitions'
+       supply pins.
+     - serious
+     - Each timing view of the partition carries the partition's measured
+       workload power as its leakage (``flow/render_part/abstract.tcl``),
+       and ``make check-partition-power`` holds that figure to the
+       partition's sign-off run.
+     - Run record ``runs/ir.rst``: the top's sign-off groups ``power`` and
+       ``ir`` with the partitions' current, and
+       ``make check-current-density-paola_lwr``.
+   * - F-2
+     - The deliverable lists ECO scripts, and the flow had none.
+     - serious
+     - A scripted ECO stage on the routed database of each level, between
+       route and finish, in ``make layout`` and ``make signoff``.
+     - Run record ``runs/eco.rst``, with a run at a hold margin of 0.15 ns
+       that gives the stage real misses to repair.
+   * - F-3
+     - Skew across both levels was 0.868 ns against 0.7 ns.
+     - moderate
+     - Latency taken from the partition's views, a subtree per band with a
+       chain to the partitions' mean, and the chains and SRAM clock taps set
+       again on the routed layout.
+     - Run record ``runs/clock_skew.rst`` (``make measure-clock``).
+   * - F-4
+     - The die was 1.59:1 on the placement outline, against a fixed 1.5:1
+       outline.
+     - moderate
+     - The outline stated at RTL freeze is built: 3,230.40 x 2,153.60 um,
+       partitions 785.28 x 1,549.80 um.
+     - Run record ``runs/outline_freeze.rst``; the locked goal on the die
+       area in the top's sign-off run.
+   * - F-5
+     - The partition's west corridor ended global route with 45 gcell edges
+       over their free tracks.
+     - moderate
+     - Port buffers are placed in the region that their port faces, so the
+       south ports' buffers no longer sit outside the drain band.
+     - Run record ``runs/corridor.rst``, with the congestion pictures before
+       and after.
+   * - F-6
+     - The fast corner reads the SRAMs' Liberty at -55 C against the cells'
+       -40 C.
+     - minor
+     - None possible in the project: the kit ships no SRAM view at -40 C.
+       Fast-corner figures are marked as estimates in the run records, the
+       README and the hand-off folder's README.
+     - The run records of the new outline and ``make handoff``.
+   * - F-7
+     - The top's tile-read registers do not share a clock branch with their
+       partition, as the plan had it.
+     - minor
+     - The clock plan states the tree as built, and the hold of those paths
+       is met by flat timing at the fast corner.
+     - ``make flat-timing``, run ``func_fast`` on the layout of commit
+       ``c718ccb``: the worst tile-read path into a partition
+       (``u_tile_writer.g_buffer[2].u_ram.read_data[42]`` to
+       ``u_part2/word_data[42]``) meets hold by 0.275 ns, an estimate since
+       the fast corner's SRAM view is at -55 C. The clock plan in
+       ``doc/clock_plan.rst`` gives the arithmetic.

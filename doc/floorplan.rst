@@ -36,29 +36,30 @@ Outline
    * - item
      - value
    * - die
-     - 785.28 x 1534.68 um (1.205 mm2)
+     - 785.28 x 1549.80 um (1.217 mm2)
    * - core
-     - 0.96 to 784.32 in x, 3.78 to 1530.90 in y (1632 sites by 404 rows)
+     - 0.96 to 784.32 in x, 3.78 to 1546.02 in y (1632 sites by 408 rows)
    * - macros
      - four RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97 um, 0.385 mm2
    * - rows after the cuts
      - 0.699 mm2
-   * - placed cells
-     - 0.460 mm2 (26,566 cells with scan flops, ties and repair buffers)
+   * - routed cells
+     - 0.499 mm2 (scan flops, ties, clock tree and repair buffers included)
    * - utilization
-     - 65.8% of the rows
+     - 65.7% of the rows, routed
    * - signal layers
      - Metal2 to Metal5
 
 The width comes from the top, which holds four partitions and three 24.96 um
 channels in a die of 3230.4 um. A bank is 702.83 um wide, so the core leaves
-a corridor of 80.5 um beside it. The height is set by the utilization target.
-With the first synthesis netlist (19,683 cells, 4,048 flops) the placed cell
-area is 0.460 mm2, so 66% needs 0.697 mm2 of rows. The bank stack and the
-corridor take a fixed share, and the front end gets the rest: 30 rows fewer
-than the planned 1,648 um, which gives 1,534.68 um. The netlist is about 30%
-smaller than the planned 28,000 cells, so the partition is shorter than the
-plan, and the top's die follows.
+a corridor of 80.5 um beside it. The height is set by the utilization target
+and was fixed at RTL freeze. The routed cell area of the first full layout
+was 502,264 um2, so 66% of the rows needs 761,000 um2 of them, which four
+rows more than the first placement outline give: 1,549.80 um. The four rows
+went to the drain band, where the corridor's nets turn east and the first
+full layout was most crowded (``runs/outline_freeze.rst``). The netlist
+(19,683 cells, 4,048 flops) is about 30% smaller than the planned 28,000
+cells, so the partition is shorter than the plan.
 
 Utilization is the area of the standard cells over the area of the rows,
 which already leaves out the macros, their halos and the corridor.
@@ -67,7 +68,9 @@ Banks and bands
 ~~~~~~~~~~~~~~~
 
 The banks are found by their master and placed flush with the east core
-edge at x = 81.49, bank 0 to the north. They stand in two facing pairs, so
+edge at x = 81.49, bank 0 to the north. Their rows are counted from the die
+edge in the settings (``bank_row``, ``drain_band_rows``), so the stack
+follows the outline. They stand in two facing pairs, so
 that each pair shares one read-modify-write band between its pin edges.
 
 .. list-table::
@@ -78,42 +81,46 @@ that each pair shares one read-modify-write band between its pin edges.
      - orientation
      - pins face
    * - drain band
-     - 3.78 to 95.84
+     - 3.78 to 110.96
      -
      -
    * - ``g_bank[3]``
-     - 105.84 to 242.81
+     - 120.96 to 257.93
      - MX
      - north, band B
    * - band B
-     - 252.81 to 345.32
+     - 267.93 to 360.44
      -
      -
    * - ``g_bank[2]``
-     - 355.32 to 492.29
+     - 370.44 to 507.41
      - R0
      - south, band B
    * - ``g_bank[1]``
-     - 514.08 to 651.05
+     - 529.20 to 666.17
      - MX
      - north, band A
    * - band A
-     - 661.05 to 753.56
+     - 676.17 to 768.68
      -
      -
    * - ``g_bank[0]``
-     - 763.56 to 900.53
+     - 778.68 to 915.65
      - R0
      - south, band A
    * - front end
-     - 910.53 to 1530.90
+     - 925.65 to 1546.02
      -
      -
 
-The drain band is 92 um tall. About 350 nets enter it from the corridor (the
-banks' read data and the configuration read-back on their way to the south
-pins), and with the port buffers in, a 50 um band left global route short of
-tracks at its west edge (run record of the first full pass).
+The drain band is 107 um (32 rows from the die edge to the lowest bank).
+The banks' read data and the configuration read-back enter it from the
+corridor on their way to the south pins. Each output's port buffer is
+placed in the drain band, the region that its port faces: when the south
+buffers were legalized outside it, 363 nets crossed the corridor at the
+lowest bank and global route ended with 45 gcell edges over their free
+tracks, and with the buffers in the band it was 153 nets and none
+(``runs/corridor.rst``).
 
 Every bank has a halo of 10 um on its free sides. The rows are cut 10 um
 above and below each bank and over the whole width of the corridor, so the
@@ -159,9 +166,9 @@ middle of the north edge (x = 392.64), where the top's tree reaches it.
      - ``drain_valid``, ``drain_data``, ``busy``, ``cfg_rvalid``,
        ``cfg_rdata``, ``scan_out``
 
-Every bus keeps its bits together and in order. The south pins spread over
-the whole edge, so that each output's port buffer has room in the drain band
-beside its pin.
+Every bus keeps its bits together and in order. The placer puts the south
+pins between 153.6 and 572.2 um of the allowed span, and the north pins
+between 121.0 and 659.5 um.
 
 Power grid
 ~~~~~~~~~~
@@ -210,38 +217,39 @@ Outline
    * - item
      - value
    * - die
-     - 3230.40 x 2037.42 um (6.58 mm2, 1.59 to 1)
+     - 3230.40 x 2153.60 um (6.957 mm2, 1.5 to 1)
    * - core
-     - 4.80 to 3225.60 in x, 3.78 to 2033.64 in y (6710 sites by 537 rows)
+     - 4.80 to 3225.60 in x, 3.78 to 2150.82 in y (6710 sites by 568 rows)
    * - partitions
-     - four at x = 7.20, 817.44, 1627.68 and 2437.92, y = 253.26, all R0
+     - four at x = 7.20, 817.44, 1627.68 and 2437.92, y = 351.54, all R0
    * - channels
      - 24.96 um between the partitions
    * - tile buffers
-     - four RM_IHPSG13_1P_256x64_c2_bm_bist, R0, at y = 1911.08
+     - four RM_IHPSG13_1P_256x64_c2_bm_bist, R0, at y = 2027.26
    * - playback buffers
      - four of the same, MX, at y = 7.56
    * - south band
-     - 126.34 to 253.26 (127 um)
+     - 126.34 to 351.54 (225.20 um)
    * - north band
-     - 1787.94 to 1911.08 (123 um)
-   * - rows after the cuts
-     - 0.645 mm2
-   * - placed cells
-     - 0.217 mm2 (10,513 cells), 33.6% of the rows
+     - 1901.34 to 2027.26 (125.92 um)
+   * - routed cells
+     - 0.264 mm2, 25.5% of the rows
    * - signal layers
      - Metal2 to TopMetal1
 
 The width is set by the macro rows. Four buffers of 784.48 um with two side
 gaps of 10 um and a middle gap of 60 um take 3217.9 um, and 6.24 um remain
 on each side. The partitions' x positions are on the 0.48 um site grid, and
-each partition stands within 18 um of the buffer above it. The height is the
-partition, both bands and both macro rows with their halos. The die keeps
-the planned width, and its height follows the shorter partition, so it is
-6.58 mm2 at 1.59 to 1 instead of the planned 6.94 mm2 at 1.5 to 1. Keeping
-1.5 to 1 would need 116 um more of band height that nothing fills. The top's
-own netlist has 6,181 cells against the planned 20,000, so the bands are a
-third full.
+each partition stands within 18 um of the buffer above it. The height follows from the outline fixed at RTL freeze: 1.5 to 1 at that
+width is 2,153.60 um. The partitions and the macro rows with their halos
+take a fixed share, and the rest went to the bands where the data flow
+needs it. The south band takes the four 129-bit drain buses, the pairwise
+and final sums and playback, and the first placement of the top had all of
+its congested gcell edges there, so the partitions start at row 93
+(351.54 um) and the south band is 225.20 um tall. The north band keeps
+125.92 um, and the macro script stops if it falls under 120 um. The top's
+own netlist has 6,100 cells against the planned 20,000, so the bands are a
+quarter full.
 
 Macros
 ~~~~~~
@@ -281,7 +289,7 @@ Pins
      - Metal2, Metal4
      - ``trig_*``, ``dac_*``
    * - west
-     - 1795 to 1900
+     - 1908 to 2013, over the north band
      - Metal3
      - ``ring_*``
 
@@ -320,13 +328,18 @@ Partition views
 ~~~~~~~~~~~~~~~
 
 The top reads the partition as an abstract LEF and a timing model of each
-corner, both written from the placed partition into
+corner, all written from the routed partition into
 ``build/render_part/views/``. The LEF blocks Metal1 to Metal5 over the whole
 partition and keeps TopMetal1 free but for the supply pins, so the top can
 route over the partitions between the straps. Each timing model is written
 in a session with that corner alone, from the functional SDC with
 ``PORT_DRIVERS=0``, which leaves out the drivers that would otherwise count
-into every arc.
+into every arc, and with the partition's extracted wires. The same session
+writes the latency from the clock pin to the register mean, which the top's
+clock tree aims at (``doc/clock_plan.rst``). A timing model carries no
+power, so each view states the partition's workload power from its own
+sign-off run (38.54 mW) as the cell's leakage, and the top's power and IR
+runs count it (``runs/ir.rst``).
 
 Checks
 ------
