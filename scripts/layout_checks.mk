@@ -100,19 +100,3 @@ check-antenna-strict-selftest: scripts/antenna_strict.sh scripts/antenna_bad_gds
 	  > build/measure/antenna_selftest/result.log 2>&1
 	grep -q "antenna antenna_bad: [1-9][0-9]* violations" build/measure/antenna_selftest/result.log
 	@echo "check-antenna-strict-selftest: the bad gate failed"
-
-# Partition power in the timing views against the partition's sign-off run,
-# and its self-test on a run that measured twice as much
-.PHONY: check-partition-power check-partition-power-selftest
-check-partition-power: build/signoff/render_part/report.json flow/render_part/settings.tcl scripts/check_partition_power.py
-	$(PG_CHECK_PYTHON) scripts/check_partition_power.py --settings flow/render_part/settings.tcl --report $<
-
-check-partition-power-selftest: flow/render_part/settings.tcl scripts/check_partition_power.py
-	@mkdir -p $(PG_SELFTEST_DIR)
-	printf '{"verdict": "PASS", "figures": {"power_mw": 77.1}}' > $(PG_SELFTEST_DIR)/power_double.json
-	printf '{"verdict": "PASS", "figures": {"power_mw": 38.6}}' > $(PG_SELFTEST_DIR)/power_near.json
-	printf '{"verdict": "FAIL", "figures": {"power_mw": 38.6}}' > $(PG_SELFTEST_DIR)/power_failed.json
-	$(PG_CHECK_PYTHON) scripts/check_partition_power.py --settings flow/render_part/settings.tcl --report $(PG_SELFTEST_DIR)/power_near.json
-	! $(PG_CHECK_PYTHON) scripts/check_partition_power.py --settings flow/render_part/settings.tcl --report $(PG_SELFTEST_DIR)/power_double.json
-	! $(PG_CHECK_PYTHON) scripts/check_partition_power.py --settings flow/render_part/settings.tcl --report $(PG_SELFTEST_DIR)/power_failed.json
-	@echo "check-partition-power-selftest: the run with twice the power and the failed run were refused"

@@ -38,25 +38,6 @@ if {$view eq "lef"} {
   extract_parasitics -for_timing -ext_model_file $rcx_rules
   write_timing_model -library_name render_part_$view $::env(OUT_DIR)/render_part_$view.lib
 
-  # The partition's workload power, as the view's leakage
-  # A timing model carries no power, and the top's power and IR runs would
-  # count each partition as drawing nothing. The power that the partition's
-  # own sign-off run measured on the workload stands in as a static draw at
-  # every corner (partition_power_mw in the settings).
-  set lib_file [open $::env(OUT_DIR)/render_part_$view.lib]
-  set text [read $lib_file]
-  close $lib_file
-  if {![regexp {leakage_power_unit : 1pW;} $text]} {
-    error "render_part_$view.lib: leakage power unit is not 1pW"
-  }
-  set leakage [format "cell_leakage_power : %.6g;" [expr {$partition_power_mw * 1e9}]]
-  if {![regsub {(\n *cell \("render_part"\) \{\n)} $text "\\1    $leakage\n" text]} {
-    error "render_part_$view.lib: no cell group for render_part"
-  }
-  set lib_file [open $::env(OUT_DIR)/render_part_$view.lib w]
-  puts -nonewline $lib_file $text
-  close $lib_file
-
   # Latency from the clock pin to the register mean and to the banks, which
   # the top's trunk is built against
   source $::env(FLOW_DIR)/clock_procs.tcl

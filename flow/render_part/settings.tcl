@@ -123,10 +123,6 @@ set hold_margin_early -0.05
 set shift_hold_inputs [dict create core_clk {core_rst_n tile_* drain_start cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 
 # Final views
-# Workload power of the partition from its own sign-off run (typical corner,
-# figure power_mw); the timing views carry it for the top's power and IR
-# runs, and make check-partition-power holds it to the run's figure.
-set partition_power_mw 38.54
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set lyt_file $platform/sg13g2.lyt
 set gds_files [list $platform/gds/sg13g2_stdcell.gds \
