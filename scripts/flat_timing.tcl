@@ -250,6 +250,20 @@ if {[llength $unannotated]} {
 if {[llength $partial]} {
   lappend failures "[llength $partial] partly annotated nets"
 }
+
+# Tile words into the partitions, whose launching registers sit on the top's
+# own tree and not on their partition's branch
+set tile_lines {}
+foreach delay {max min} label {setup hold} {
+  set tile_paths [find_timing_paths -path_delay $delay -through [get_pins -quiet u_part*/tile_data*] -group_path_count 1]
+  if {![llength $tile_paths]} {
+    lappend failures "no $label path carries a tile word into a partition"
+    continue
+  }
+  set tile_path [lindex $tile_paths 0]
+  lappend tile_lines [format "tile words %-5s %9.3f ns   %s -> %s" $label [get_property $tile_path slack] \
+    [get_full_name [get_property $tile_path startpoint]] [get_full_name [get_property $tile_path endpoint]]]
+}
 set status [expr {[llength $failures] ? "FAIL" : "PASS"}]
 
 set report [open $out_dir/$run.rpt w]
@@ -266,6 +280,10 @@ puts $report "constraints        $::env(SDC)"
 puts $report ""
 puts $report [format "setup WNS %9.3f ns   TNS %10.3f ns" $setup_wns $setup_tns]
 puts $report [format "hold  WNS %9.3f ns   THS %10.3f ns" $hold_wns $hold_ths]
+
+foreach line $tile_lines {
+  puts $report $line
+}
 puts $report "SPEF warnings [llength $spef_warnings]"
 foreach line [lrange $spef_warnings 0 9] {
   puts $report "  $line"
