@@ -58,7 +58,9 @@ signoff-paola_lwr: signoff-render_part
 # at each level, and the project's own checks of the routed netlists.
 signoff: layout $(addprefix equiv-final-,$(LEVELS)) netlist-sim measure \
     $(addprefix check-tm2-,$(LEVELS)) $(addprefix check-current-density-,$(LEVELS)) check-antenna-strict-paola_lwr \
-    signoff-render_part signoff-paola_lwr
+    signoff-render_part signoff-paola_lwr check-ir-sum
+
+check-ir-sum: signoff-render_part signoff-paola_lwr
 
 # Continuous integration: the README's test command
 ci: synth equiv place-render_part place-paola_lwr \
@@ -67,4 +69,4 @@ ci: synth equiv place-render_part place-paola_lwr \
     layout layout-checks-render_part layout-checks-paola_lwr $(addprefix equiv-final-,$(LEVELS)) \
     netlist-sim netlist-sim-selftest measure measure-selftest \
     $(addprefix check-tm2-,$(LEVELS)) check-tm2-selftest check-current-density-selftest check-antenna-strict-selftest \
-    lef-antenna-selftest pin-table-selftest
+    lef-antenna-selftest pin-table-selftest check-ir-sum-selftest

@@ -100,3 +100,23 @@ check-antenna-strict-selftest: scripts/antenna_strict.sh scripts/antenna_bad_gds
 	  > build/measure/antenna_selftest/result.log 2>&1
 	grep -q "antenna antenna_bad: [1-9][0-9]* violations" build/measure/antenna_selftest/result.log
 	@echo "check-antenna-strict-selftest: the bad gate failed"
+
+# Static IR drop of both levels added up, from their whole sign-off runs, and
+# its self-test on a sum over 3% and on a run whose ir check failed
+IR_SUM_SELFTEST := build/measure_em/ir_sum_selftest
+.PHONY: check-ir-sum check-ir-sum-selftest
+# The runs are made by the sign-off targets; a missing report fails the check.
+build/signoff/render_part/report.json build/signoff/paola_lwr/report.json: ;
+check-ir-sum: build/signoff/render_part/report.json build/signoff/paola_lwr/report.json scripts/ir_sum.py
+	$(PG_CHECK_PYTHON) scripts/ir_sum.py --partition build/signoff/render_part/report.json --top build/signoff/paola_lwr/report.json
+
+check-ir-sum-selftest: scripts/ir_sum.py
+	@mkdir -p $(IR_SUM_SELFTEST)
+	printf '{"figures": {"ir_drop_pct": 1.9}, "checks": {"ir": {"status": "pass"}}}' > $(IR_SUM_SELFTEST)/part.json
+	printf '{"figures": {"ir_drop_pct": 0.9}, "checks": {"ir": {"status": "pass"}}}' > $(IR_SUM_SELFTEST)/top.json
+	printf '{"figures": {"ir_drop_pct": 1.2}, "checks": {"ir": {"status": "pass"}}}' > $(IR_SUM_SELFTEST)/top_high.json
+	printf '{"figures": {"ir_drop_pct": 0.5}, "checks": {"ir": {"status": "fail"}}}' > $(IR_SUM_SELFTEST)/top_failed.json
+	$(PG_CHECK_PYTHON) scripts/ir_sum.py --partition $(IR_SUM_SELFTEST)/part.json --top $(IR_SUM_SELFTEST)/top.json
+	! $(PG_CHECK_PYTHON) scripts/ir_sum.py --partition $(IR_SUM_SELFTEST)/part.json --top $(IR_SUM_SELFTEST)/top_high.json
+	! $(PG_CHECK_PYTHON) scripts/ir_sum.py --partition $(IR_SUM_SELFTEST)/part.json --top $(IR_SUM_SELFTEST)/top_failed.json
+	@echo "check-ir-sum-selftest: the sum over 3% and the failed run were refused"
