@@ -166,6 +166,26 @@ foreach {clock_port} [lsort -unique [lmap port [get_ports -quiet {core_clk ring_
   puts [format "register mean: %s %.3f ns" $clock_port [register_mean $block $clock_port]]
 }
 
+# Port buffers kept
+# The repairs may take out a port's only buffer: at the top they removed the
+# one on core_rst_n, which then met its synchronizer directly, broke the
+# port-buffer rule and missed removal in shift mode.
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+    if {[llength $cells] == 1 && [string match sg13g2_buf_* [[[lindex $cells 0] getMaster] getName]]} {
+      set_dont_touch [get_cells [[lindex $cells 0] getName]]
+      incr kept
+    }
+  }
+  puts "port buffers kept: $kept"
+}
+
 # Timing repair on the built tree
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin_early

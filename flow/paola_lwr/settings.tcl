@@ -115,6 +115,13 @@ set sram_clock_tolerance 0.05
 # On the routed layout a tap moves only for a miss over 0.10 ns: a move rests on
 # a wire estimate, and smaller misses came out worse once routed.
 set sram_clock_eco_tolerance 0.10
+# Port buffers are dont_touch from the clock tree on (flow/cts.tcl). The
+# partition's survived its repairs, and its signed-off layout is kept.
+set keep_port_buffers 1
+# A clock gate whose registers' mean lies more than this (ns) from the
+# target gets a delay cell ahead of it on the routed layout
+set gate_delay_tolerance 0.15
+set gate_delay_masters {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set sram_clock_buffer_delay 0.15
 set sram_clock_wire_cost 0.0005
 # On the routed layout an SRAM clock buffer may move to a tap this far away
