@@ -477,3 +477,180 @@ proc apply_sram_taps {plan} {
   }
   return $changes
 }
+
+# Registers behind a clock gate, through the clock buffers below it
+proc gated_register_pins {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
+        lappend pins [$inst getName]/CLK
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc gated_register_mean {gate} {
+  set arrivals [lmap pin [gated_register_pins $gate] {
+    get_property [get_pins [string map {[ \\[ ] \\]} $pin]] arrival_max_rise
+  }]
+  if {![llength $arrivals]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Delay cells ahead of early clock gates
+# A clock gate's own subtree is balanced only coarsely against the band, and
+# at the top the register file's gated registers came 0.5 ns early. Each gate
+# whose registers' mean lies more than tolerance (ns) before the target gets
+# the delay cell ahead of its clock pin that brings that mean nearest the
+# target, each candidate timed in place, or loses the one it has where that
+# comes nearer. Only the gates of the given clock port are set, and none on a
+# dont_touch net (the band roots and chains). Returns a list
+# of {gate mean target master}, master "none" for a removal, for the gates
+# that change.
+proc gate_delay_plan {block clock target tolerance masters} {
+  set plan {}
+  foreach gate [$block getInsts] {
+    if {![string match *lgcp* [[$gate getMaster] getName]] || [clock_port [$gate findITerm CLK]] ne $clock} {
+      continue
+    }
+    set mean [gated_register_mean $gate]
+    if {$mean eq ""} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    if {[[$clock_pin getNet] isDoNotTouch]} {
+      continue
+    }
+    set delay_cell ""
+    set driver [[$clock_pin getNet] getName]
+    if {[string match clock_gate_delay_* $driver]} {
+      set delay_cell [$block findInst [string range $driver 0 end-4]]
+    }
+    if {abs($mean - $target) <= $tolerance} {
+      continue
+    }
+    if {$delay_cell eq ""} {
+      if {$mean > $target} {
+        continue
+      }
+      set delay_cell [insert_gate_delay $block $gate [lindex $masters 0]]
+      set inserted 1
+    } else {
+      set inserted 0
+    }
+
+    # Each master in place, and none
+    set current [[$delay_cell getMaster] getName]
+    set best [expr {$inserted ? "none" : $current}]
+    set best_error [expr {abs($mean - $target)}]
+    $delay_cell setDoNotTouch 0
+    foreach master $masters {
+      $delay_cell swapMaster [[ord::get_db] findMaster $master]
+      set error [expr {abs([gated_register_mean $gate] - $target)}]
+      if {$error < $best_error - 0.02} {
+        set best $master
+        set best_error $error
+      }
+    }
+    if {$inserted} {
+      remove_gate_delay $block $gate
+    } else {
+      $delay_cell swapMaster [[ord::get_db] findMaster $current]
+      if {!$inserted} {
+        # Without the cell
+        set error [expr {abs($mean - $target - [gate_delay_of $delay_cell])}]
+        if {$error < $best_error - 0.02} {
+          set best none
+          set best_error $error
+        }
+      }
+      $delay_cell setDoNotTouch 1
+    }
+    if {$best ne $current && !($inserted && $best eq "none")} {
+      lappend plan [list $gate $mean $target $best $best_error]
+    }
+    set tried 1
+  }
+
+  # The trials left the tap nets on estimated wires: read the extraction again
+  global spef_file
+  if {[info exists tried] && [info exists spef_file] && [file exists $spef_file]} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef_file
+    }
+  }
+  return $plan
+}
+
+proc gate_delay_of {cell} {
+  expr {[get_property [get_pins [$cell getName]/X] arrival_max_rise] - [get_property [get_pins [$cell getName]/A] arrival_max_rise]}
+}
+
+proc insert_gate_delay {block gate master} {
+  set name clock_gate_delay_[string map {. _ / _ [ _ ] _} [$gate getName]]
+  set clock_pin [$gate findITerm CLK]
+  set tap [$clock_pin getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $clock_pin disconnect
+  [$cell findITerm A] connect $tap
+  [$cell findITerm X] connect $net
+  $clock_pin connect $net
+  $cell setLocation {*}[$gate getLocation]
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+proc remove_gate_delay {block gate} {
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set cell [$block findInst [string range [$net getName] 0 end-4]]
+  set tap [[$cell findITerm A] getNet]
+  $clock_pin disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+  $clock_pin connect $tap
+}
+
+proc apply_gate_delays {block plan} {
+  foreach entry $plan {
+    lassign $entry gate mean target master
+    set net [[$gate findITerm CLK] getNet]
+    set has_cell [string match clock_gate_delay_* [$net getName]]
+    if {$master eq "none"} {
+      remove_gate_delay $block $gate
+    } elseif {$has_cell} {
+      set cell [$block findInst [string range [$net getName] 0 end-4]]
+      $cell setDoNotTouch 0
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      $cell setDoNotTouch 1
+    } else {
+      set cell [insert_gate_delay $block $gate $master]
+      $cell setDoNotTouch 1
+    }
+  }
+  return [llength $plan]
+}

@@ -38,6 +38,7 @@ proc top_clock_target {} {
 # Chains first; the SRAM taps once the chains stand
 proc top_clock_plan {} {
   global partition_chain_step partition_chain_limit sram_clock_lead sram_clock_eco_tolerance sram_clock_wire_cost sram_clock_reach
+  global gate_delay_tolerance gate_delay_masters
   set block [ord::get_db_block]
   set target [top_clock_target]
   set groups [top_clock_groups]
@@ -50,6 +51,12 @@ proc top_clock_plan {} {
       incr chain_changes
     }
   }
+  set gates [gate_delay_plan $block core_clk $target $gate_delay_tolerance $gate_delay_masters]
+  foreach entry $gates {
+    lassign $entry gate mean gate_target master
+    puts [format "clock eco: registers behind %s arrive %.3f ns against %.3f ns, delay cell %s" \
+      [$gate getName] $mean $gate_target $master]
+  }
   set taps [sram_tap_plan $block [dict create core_clk [expr {$target - $sram_clock_lead}]] \
     $sram_clock_eco_tolerance $sram_clock_wire_cost $sram_clock_reach]
   foreach entry $taps {
@@ -58,11 +65,11 @@ proc top_clock_plan {} {
       [expr {$net eq "" ? "" : [format ", to %s (%.3f ns off by estimate)" [$net getName] $guess]}] \
       [expr {$master eq "" ? "" : [format ", as %s (%.3f ns off)" $master $guess]}]]
   }
-  return [list $groups $chains $chain_changes $taps]
+  return [list $groups $chains $chain_changes $taps $gates]
 }
 
 proc eco_clock_failures {} {
-  lassign [top_clock_plan] groups chains chain_changes taps
+  lassign [top_clock_plan] groups chains chain_changes taps gates
   set failures {}
   dict for {name figures} $chains {
     lassign $figures mean stages wanted
@@ -76,13 +83,17 @@ proc eco_clock_failures {} {
       lappend failures [format "%s %.3f against %.3f" [$buffer getName] $arrival $target]
     }
   }
+  foreach entry $gates {
+    lassign $entry gate mean target master
+    lappend failures [format "registers behind %s %.3f against %.3f" [$gate getName] $mean $target]
+  }
   return $failures
 }
 
 proc eco_clock_repair {} {
   global partition_chain_buffer
   set block [ord::get_db_block]
-  lassign [top_clock_plan] groups chains chain_changes taps
+  lassign [top_clock_plan] groups chains chain_changes taps gates
   unset_dont_touch [get_cells {clock_*_band_* early_clkbuf_*}]
   unset_dont_touch [get_nets {clock_*_band*}]
   if {$chain_changes} {
@@ -101,6 +112,7 @@ proc eco_clock_repair {} {
     }
   } else {
     puts "clock eco: [apply_sram_taps $taps] SRAM clock buffers on other taps or masters"
+    puts "clock eco: [apply_gate_delays $block $gates] clock gates with a delay cell changed"
   }
   set_dont_touch [get_cells {clock_*_band_* early_clkbuf_*}]
   set_dont_touch [get_nets {clock_*_band*}]
