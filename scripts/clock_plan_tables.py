@@ -60,7 +60,7 @@ def main():
             fail(f"{pin} lacks a corner")
 
     lines = [
-        f".. Written by scripts/clock_plan_tables.py (make clock-plan-tables) from the flat timing of commit {args.commit}.",
+        f".. Written by scripts/clock_plan_tables.py (make clock-plan-tables) from the flat timing of the layout built at commit {args.commit}.",
         "",
         f"Register mean of both levels: {means['slow']:.3f} ns at the slow corner, {means['fast']:.3f} ns at the fast "
         "corner (an estimate, SRAMs at -55 C).",

@@ -168,7 +168,8 @@ measure-selftest: flat-timing-selftest measure-clock-selftest measure-hold-area-
 
 # SRAM clock arrivals for the clock plan, from the functional flat timing
 CLOCK_PLAN_TABLES ?= doc/clock_plan_srams.rst
+CLOCK_PLAN_COMMIT ?= $(shell git rev-parse --short HEAD)
 .PHONY: clock-plan-tables
 clock-plan-tables: $(MEASURE_OUT)/timing/func_slow.txt $(MEASURE_OUT)/timing/func_fast.txt scripts/clock_plan_tables.py
 	$(MEASURE_PYTHON) scripts/clock_plan_tables.py --slow $(MEASURE_OUT)/timing/func_slow.sinks --fast $(MEASURE_OUT)/timing/func_fast.sinks \
-	  --commit $$(git rev-parse --short HEAD) --srams 40 --output $(CLOCK_PLAN_TABLES)
+	  --commit $(CLOCK_PLAN_COMMIT) --srams 40 --output $(CLOCK_PLAN_TABLES)
