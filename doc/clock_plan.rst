@@ -12,7 +12,7 @@ clock pin, both at the slow corner.
 Every figure in the measured column comes from ``make measure`` (flat
 timing of both levels with their extracted parasitics,
 ``scripts/flat_timing.tcl``) on the layout that ``make layout`` builds at
-commit ``c718ccb``. Fast-corner figures are estimates, because the kit's
+commit ``a77790e``. Fast-corner figures are estimates, because the kit's
 SRAM views for that corner are characterized at -55 C and the cells at
 -40 C.
 
@@ -37,24 +37,24 @@ builds its tree.
      - 1.575 ns at each of the four
    * - arrival at the four partition pins
      - equal
-     - 0.688 to 0.691 ns (3 ps apart)
+     - 0.676 to 0.689 ns (13 ps apart)
    * - register mean, top
      - the partitions' mean
-     - 2.189 ns
+     - 2.206 ns
    * - register mean, partitions
      - 
-     - 2.263 to 2.266 ns
+     - 2.250 to 2.264 ns
    * - register mean, both levels
      - 
-     - 2.255 ns
+     - 2.251 ns
    * - insertion (latest sink)
      - at most 5.1 ns
-     - 2.387 ns
+     - 2.386 ns
    * - skew over all sinks
      - at most 0.7 ns
-     - 0.637 ns (fast corner 0.313 ns)
+     - 0.650 ns (fast corner 0.325 ns, an estimate)
 
-The top's registers come out 0.07 ns before the partitions' because the top
+The top's registers come out 0.05 ns before the partitions' because the top
 aims at the view's 1.544 ns, which reads 31 ps less than flat timing does,
 and because its bands end the ECO stage within one chain step (0.13 ns) of
 their target.
@@ -83,19 +83,24 @@ the middle channel. Each band has a chain of delay stages between its root
 and its head, with the band's tree below the head. The chain sets the
 band's register mean to the partitions' mean: the placement estimate
 chooses its length before routing, and the ECO stage sets it again on the
-extracted layout, where it ended at three stages in the north band and five
+extracted layout, where it ended at two stages in the north band and four
 in the south band. Each top SRAM has its own clock buffer, tapped as in the
 partition and, where no tap comes nearer, given the master whose delay
-brings it nearest (``runs/clock_skew.rst``).
+brings it nearest. A clock gate whose registers lie more than 0.15 ns from
+the target gets a delay cell ahead of its clock pin in the same stage: the
+register file's access gate has one (``sg13g2_dlygate4sd2_1``), which took
+its 30 registers from 0.5 ns early to within the band
+(``runs/clock_skew.rst``).
 
 The tile-read registers of the top, which launch each tile word into a
 partition, sit in the north band's tree. The plan had hung them on the same
 branch as their partition's pin, so that on-chip variation would act only
 below the branch point. The trunk to the partition pins is a tree of its
 own, so variation acts on the whole path from the root. Flat timing meets
-hold on those paths with 0.275 ns at the fast corner (run ``func_fast``,
-``u_tile_writer.g_buffer[2].u_ram.read_data[42]`` to
-``u_part2/word_data[42]``), and with 0.856 ns or more at the slow corner.
+hold on those paths with 0.284 ns at the fast corner (run ``func_fast``,
+line ``tile words hold``: ``u_tile_writer.g_buffer[0].u_ram.read_data[11]``
+to ``u_part0/word_data[11]``), an estimate, and with 0.872 ns at the slow
+corner.
 
 SRAM clock arrivals
 -------------------
@@ -114,17 +119,20 @@ spare once the flop's clock-to-output is added (next section).
      - measured earliest, latest
    * - banks (32 pins)
      - -0.40 ns
-     - -0.417 ns
-     - -0.461, -0.375 ns
+     - -0.421 ns
+     - -0.469, -0.372 ns
    * - top SRAMs (8 pins)
      - -0.40 ns
-     - -0.415 ns
-     - -0.505, -0.113 ns
+     - -0.355 ns
+     - -0.516, -0.091 ns
 
-Seven of the eight top SRAMs lie within 0.11 ns of the plan.
-``u_playback.g_buffer[0]`` arrives 0.31 ns late, which costs its address
-and data inputs hold margin that flat timing shows they have (run record
-``runs/clock_skew.rst``). The arrival at every SRAM clock pin, at both
+Six of the eight top SRAMs lie within 0.12 ns of the plan. Two playback
+buffers, ``u_playback.g_buffer[0]`` and ``g_buffer[3]``, arrive 0.25 and
+0.31 ns later than planned. They came out of routing late, the ECO stage's
+extra chain stage in the south band added 0.13 ns, and no tap within reach
+that the stage may take promised an earlier arrival (run record
+``runs/clock_skew.rst``). Being late shortens their inputs' hold lead,
+which flat timing shows they still have. The arrival at every SRAM clock pin, at both
 corners, is listed in the table below.
 
 .. include:: clock_plan_srams.rst
@@ -159,8 +167,8 @@ clock-to-output (about 0.24 ns at the slow corner), as delay on the path.
 Most of that delay comes from the wire and the input buffering, and the
 rest is hold buffers. For the 1,344 SRAM data and address inputs of both
 levels one delay cell each is about 21,400 um2, or 0.9% of the cell area.
-The measured hold buffers take 1.75% of the cell area of both levels
-(39,654 um2 of 2,261,635 um2, the partition counted four times), against
+The measured hold buffers take 1.84% of the cell area of both levels
+(41,706 um2 of 2,264,850 um2, the partition counted four times), against
 the 2% target (``make measure-hold-area``).
 
 Port budgets
@@ -183,8 +191,8 @@ levels, which is why one latency must hold for all four partitions.
      - 3.0 ns
 
 The subsystem's ports are budgeted in the same way against its own register
-mean, which the chip sees as the block's clock latency (2.255 ns at the
-slow corner, 0.992 ns at the fast corner).
+mean, which the chip sees as the block's clock latency (2.251 ns at the
+slow corner, 0.990 ns at the fast corner).
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +220,7 @@ slow corner, 0.992 ns at the fast corner).
      - a quarter of the period each way
 
 Flat timing meets every budget across both levels in both modes at both
-corners. The worst setup slack is 0.475 ns (1.459 ns on paths across a
+corners. The worst setup slack is 0.579 ns (1.130 ns on paths across a
 partition boundary) in functional mode at the slow corner, and the worst
-hold slack 0.103 ns in functional mode and 0.023 ns in shift mode at the
+hold slack 0.079 ns in functional mode and 0.038 ns in shift mode at the
 fast corner.

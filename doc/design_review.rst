@@ -172,12 +172,12 @@ that covers it. Bench runs are named by their ``+test`` plusarg
        which flows through the top's TopMetal2 straps into the partitions'
        supply pins.
      - serious
-     - Each timing view of the partition carries the partition's measured
-       workload power as its leakage (``flow/render_part/abstract.tcl``),
-       and ``make check-partition-power`` holds that figure to the
-       partition's sign-off run.
+     - The sign-off command now counts each hardened partition at the power
+       of its own whole run. The views carry no power of their own, since
+       with it the top counted each partition twice (run record
+       ``runs/ir.rst``).
      - Run record ``runs/ir.rst``: the top's sign-off groups ``power`` and
-       ``ir`` with the partitions' current, and
+       ``ir`` with the partitions' current, ``make check-ir-sum`` and
        ``make check-current-density-paola_lwr``.
    * - F-2
      - The deliverable lists ECO scripts, and the flow had none.
@@ -224,8 +224,8 @@ that covers it. Bench runs are named by their ``+test`` plusarg
      - The clock plan states the tree as built, and the hold of those paths
        is met by flat timing at the fast corner.
      - ``make flat-timing``, run ``func_fast`` on the layout of commit
-       ``c718ccb``: the worst tile-read path into a partition
-       (``u_tile_writer.g_buffer[2].u_ram.read_data[42]`` to
-       ``u_part2/word_data[42]``) meets hold by 0.275 ns, an estimate since
+       ``a77790e``: the worst tile-read path into a partition
+       (``u_tile_writer.g_buffer[0].u_ram.read_data[11]`` to
+       ``u_part0/word_data[11]``) meets hold by 0.284 ns, an estimate since
        the fast corner's SRAM view is at -55 C. The clock plan in
        ``doc/clock_plan.rst`` gives the arithmetic.

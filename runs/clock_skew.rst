@@ -27,6 +27,9 @@ Three things added up.
 - Each top SRAM clock buffer was tapped once, before routing, on a wire
   estimate. The routed arrivals differed from that estimate by up to
   0.3 ns.
+- The tree builder balances a clock gate's subtree only coarsely against
+  its band. Behind the register file's access gate, 30 registers came
+  0.5 ns before the top's mean on one layout.
 
 Fix
 ---
@@ -48,7 +51,9 @@ moved to a nearer tap, and where no tap comes nearer it takes the master
 that comes nearest its target, each candidate timed in place on the
 extracted wires (``sg13g2_buf_8`` down to ``sg13g2_dlygate4sd3_1``). Each
 buffer keeps its best state, and a change that came out worse is taken
-back. A tap behind a clock gate is never taken: an earlier version put a
+back. Each clock gate of the top whose registers lie more than 0.15 ns from
+the target gets the delay cell ahead of its clock pin that brings them
+nearest, again timed in place. A tap behind a clock gate is never taken: an earlier version put a
 playback SRAM on the register file's gated clock, and the top's workload
 then saw no DAC data in the power check's workload simulation.
 
@@ -76,17 +81,31 @@ Attempts
      - 0.775 ns
      - routed tap moves went both ways, and a tile buffer ended 0.27 ns
        early
-   * - best state kept, master timed in place (commits ``86408ff`` and
-       ``c718ccb``)
+   * - best state kept, master timed in place (commit ``c718ccb``)
      - 0.637 ns
      - passes
+   * - the same, the partition's views rebuilt without power (commit
+       ``0ae90d5``)
+     - 0.655 ns
+     - passes, two playback SRAM clocks 0.25 and 0.33 ns late
+   * - the top's port buffers kept through the repairs (commit ``dc20f54``)
+     - 0.686 ns
+     - passes narrowly: the register file's gated registers 0.5 ns early
+   * - a delay cell ahead of each early clock gate (commit ``a77790e``)
+     - 0.650 ns
+     - passes, the top's registers within 2.021 to 2.337 ns
+
+Each row is a whole rebuild of the top by ``make layout``. Small changes of
+the flow moved the routed top's arrivals by up to 0.2 ns, which is why the
+stage sets the chains, SRAM clocks and gates again on every layout rather
+than trusting the estimates before routing.
 
 Before and after
 ----------------
 
 Arrivals in ns from the subsystem clock pin, by group of sinks. Before is the
 layout of commit ``8428e89`` (placement outline), after the layout of commit
-``c718ccb`` (outline at freeze), both built by ``make layout`` and measured
+``a77790e`` (outline at freeze), both built by ``make layout`` and measured
 by ``make measure``.
 
 .. list-table:: Slow corner
@@ -102,32 +121,32 @@ by ``make measure``.
      - 16,192
      - 2.133
      - 2.024 to 2.302
-     - 2.264
-     - 2.183 to 2.387
+     - 2.258
+     - 2.171 to 2.386
    * - banks
      - 32
      - 1.787
      - 1.768 to 1.830
-     - 1.838
-     - 1.794 to 1.880
+     - 1.831
+     - 1.782 to 1.879
    * - top registers
      - 2,213
      - 2.131
      - 1.968 to 2.461
-     - 2.189
-     - 1.923 to 2.348
+     - 2.206
+     - 2.021 to 2.337
    * - tile buffers
      - 4
      - 1.805
      - 1.755 to 1.880
-     - 1.796
-     - 1.775 to 1.831
+     - 1.807
+     - 1.736 to 1.860
    * - playback buffers
      - 4
      - 1.800
      - 1.593 to 1.996
-     - 1.884
-     - 1.750 to 2.142
+     - 1.987
+     - 1.750 to 2.160
 
 .. list-table:: Fast corner (an estimate: the SRAMs' Liberty is read at -55 C)
    :header-rows: 1
@@ -140,28 +159,28 @@ by ``make measure``.
    * - partition registers
      - 0.922
      - 0.866 to 0.997
-     - 1.001
-     - 0.964 to 1.054
+     - 0.998
+     - 0.960 to 1.052
    * - banks
      - 0.765
      - 0.752 to 0.782
-     - 0.824
-     - 0.806 to 0.841
+     - 0.821
+     - 0.803 to 0.839
    * - top registers
      - 0.908
      - 0.845 to 1.014
-     - 0.928
-     - 0.834 to 0.993
+     - 0.933
+     - 0.869 to 0.969
    * - tile buffers
      - 0.766
      - 0.748 to 0.792
-     - 0.758
-     - 0.747 to 0.769
+     - 0.754
+     - 0.727 to 0.774
    * - playback buffers
      - 0.759
      - 0.666 to 0.839
-     - 0.801
-     - 0.741 to 0.916
+     - 0.853
+     - 0.745 to 0.936
 
 .. list-table:: Figures
    :header-rows: 1
@@ -171,32 +190,36 @@ by ``make measure``.
      - after
    * - skew, slow corner (limit 0.7 ns)
      - 0.868 ns
-     - 0.637 ns
+     - 0.650 ns
    * - skew, fast corner (estimate)
      - 0.348 ns
-     - 0.313 ns
+     - 0.325 ns
    * - insertion from the subsystem clock pin (limit 5.1 ns)
      - 2.461 ns
-     - 2.387 ns
+     - 2.386 ns
    * - top SRAM clock pins against the register mean (plan -0.40 ns)
      - -0.540 to -0.137 ns
-     - -0.505 to -0.113 ns
+     - -0.516 to -0.091 ns
    * - bank clock pins against the register mean
      - -0.353 to -0.302 ns
-     - -0.461 to -0.375 ns
+     - -0.469 to -0.372 ns
    * - hold buffers, share of all cell area (limit 2%)
      - 1.65%
-     - 1.75%
+     - 1.84%
 
 What is left
 ------------
 
-One top SRAM clock stays off its window. ``u_playback.g_buffer[0]`` arrives
-2.142 ns, 0.31 ns after its target of 1.827 ns (0.11 ns before the register
-mean). Before the ECO it arrived 2.010 ns, and no tree net within reach that
-the planner may take promised a nearer arrival. The one move that the
-estimate favored came out later and was taken back, and no candidate master
-is faster than its ``sg13g2_buf_8``. Being late only shortens the SRAM's
+Two top SRAM clocks stay off their window. ``u_playback.g_buffer[0]`` and
+``g_buffer[3]`` arrive 2.097 and 2.160 ns, 0.155 and 0.091 ns before the
+register mean of 2.251 ns instead of 0.40 ns. The ECO stage aims them at
+1.820 ns. They came out of routing at 1.968 and 2.032 ns, and the stage's
+extra chain stage in the south band added 0.13 ns. No tree net within reach
+that the stage may take promised an earlier arrival, and no candidate master
+is faster than their ``sg13g2_buf_8``. Being late only shortens the SRAMs'
 hold lead, and flat timing meets hold at every endpoint at both corners.
-The latest sink is ``u_part1/g_bank[1].u_bank.access_low[0]``, 0.12 ns
+The other six lie within 0.12 ns of the plan.
+
+Hold buffers rose from 1.65% to 1.84% of the cell area, under the 2%
+target. The latest sink is a register of ``u_part0``'s bank 1, 0.13 ns
 after the partitions' mean.

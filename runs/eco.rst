@@ -21,7 +21,7 @@ it changed nothing.
 Results
 -------
 
-Layout of commit ``c718ccb``:
+Layout of commit ``a77790e``:
 
 .. list-table::
    :header-rows: 1
@@ -34,12 +34,12 @@ Layout of commit ``c718ccb``:
    * - setup slack, slow corner
      - +0.326 ns
      - unchanged
-     - +0.021 ns
-     - +0.052 ns
+     - +0.042 ns
+     - +0.146 ns
    * - hold slack, fast corner (estimate)
      - +0.073 ns
      - unchanged
-     - +0.011 ns
+     - +0.052 ns
      - +0.051 ns
    * - slew and fanout violations
      - 0
@@ -59,19 +59,21 @@ Layout of commit ``c718ccb``:
 
 The partition's stage found nothing to repair and its bank clocks within
 0.10 ns of their target, and reported ``eco: changed nothing``. The top's
-stage ran four rounds, added 197 cells, resized 211, moved 3 and removed
-one, and routed 765 nets again:
+stage ran three rounds, added 53 cells, resized 3 and removed one, and
+routed 107 nets again:
 
 .. code-block:: text
 
-   round_1 added 32 resized 39 nets 139 wns_slow_ns 0.046 hold_fast_ns 0.039
-   round_2 added 62 resized 94 nets 265 wns_slow_ns -0.246 hold_fast_ns 0.014
-   round_3 added 101 resized 13 nets 227 wns_slow_ns 0.044 hold_fast_ns 0.051
-   round_4 added 2 resized 65 nets 134 wns_slow_ns 0.052 hold_fast_ns 0.051
+   round_1 added 47 resized 3 nets 93 wns_slow_ns 0.147 hold_fast_ns 0.050
+   round_2 added 4 resized 0 nets 10 wns_slow_ns 0.145 hold_fast_ns 0.049
+   round_3 added 2 resized 0 nets 4 wns_slow_ns 0.146 hold_fast_ns 0.051
 
-The first round's change of the band chains moved every arrival in the
-north and south bands, which cost 0.25 ns of setup in round 2, and round 3
-repaired it on the extracted wires. The chains also move the register near
+The first round set the band chains (north from three stages to two, south
+from three to four) and repaired hold, the second put a delay cell ahead of
+the register file's access gate, and the third repaired the hold that the
+second left under the margin. On an earlier layout (commit ``c718ccb``) the
+chain change cost 0.25 ns of setup in the round after it, which the next
+round repaired on the extracted wires. The chains also move the register near
 the mean from which the port budgets count, so the stage reads the SDC
 again after changing them. Before it did, the stage timed the input path
 from ``scene_data[0]`` 0.23 ns better than the finish stage, which then

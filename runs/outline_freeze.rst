@@ -5,7 +5,7 @@ The placement outline (3,230.40 x 2,037.42 um, 1.59 to 1) gave way to the
 outline stated at RTL freeze: a die of 3,230.40 x 2,153.60 um (6.957 mm2,
 1.5 to 1) and partitions of 785.28 x 1,549.80 um. Both levels were built
 with ``make layout`` on commit ``a3308df``, and the figures below after the
-clock and ECO work are from the layout of commit ``c718ccb``.
+clock and ECO work are from the layout of commit ``a77790e``.
 
 Where the height went
 ---------------------
@@ -43,7 +43,7 @@ Old outline against new
 
 The old column is the layout of the first full pass (commit ``1456241``,
 rebuilt here from commit ``8428e89`` with the same figures). The new column
-is the layout of commit ``c718ccb``, with the clock regions, the clock chains
+is the layout of commit ``a77790e``, with the clock regions, the clock chains
 and SRAM clocks set again on the routed layout and the ECO stage
 (``runs/clock_skew.rst``, ``runs/eco.rst``). Both columns were measured by
 ``make measure`` in this session.
@@ -62,13 +62,13 @@ and SRAM clocks set again on the routed layout and the ECO stage
      - +0.326 / +0.073 ns
    * - paola_lwr setup / hold, flow at finish
      - +0.246 / +0.051 ns
-     - +0.057 / +0.048 ns
+     - +0.188 / +0.052 ns
    * - flat setup, func, slow corner
      - +0.573 ns
-     - +0.475 ns
+     - +0.579 ns
    * - flat hold, func / shift, fast corner (estimate, see below)
      - +0.059 / +0.050 ns
-     - +0.103 / +0.023 ns
+     - +0.079 / +0.038 ns
    * - render_part gcell edges over free tracks after the routed repair
      - 45
      - 0
@@ -77,19 +77,19 @@ and SRAM clocks set again on the routed layout and the ECO stage
      - 0
    * - skew across both levels, slow corner
      - 0.868 ns
-     - 0.637 ns
+     - 0.650 ns
    * - skew across both levels, fast corner (estimate)
      - 0.348 ns
-     - 0.313 ns
+     - 0.325 ns
    * - hold buffers, share of all cell area
      - 1.65%
-     - 1.75%
+     - 1.84%
    * - partition utilization, routed (``make measure-utilization``)
      - 67.1%
      - 65.7%
    * - top utilization, routed
      - 39.8%
-     - 25.5%
+     - 25.8%
 
 The fast corner reads the SRAMs' Liberty at -55 C against the cells' -40 C,
 so its figures are estimates.
