@@ -11,3 +11,5 @@ render_part,first_routed,e493d00,finish,0.375,0.000,0.126,0,0,1205154,0.719,flow
 paola_lwr,first_routed,51977de,finish,0.088,0.000,0.115,0,0,6581682,0.445,partition views from the routed partition; flat skew 1.43 ns; hold buffers 2.66%; cell area 287102 um2
 render_part,full_pass,1456241,finish,0.249,0.000,0.051,45 edges,0,1205154,0.719,SIGNOFF PASS; flat setup +0.573 ns and hold +0.059 ns with the top; cell area 502264 um2
 paola_lwr,full_pass,1456241,finish,0.246,0.000,0.051,0,0,6581682,0.438,partition clock trunk and 3-stage chain; skew 0.868 ns; hold buffers 1.65%; cell area 282357 um2
+render_part,outline_freeze,a77790e,finish,0.326,0.000,0.073,0,0,1217027,0.703,785.28 x 1549.80 outline at freeze; corridor 0 gcell edges over free tracks; ECO changed nothing; cell area 499481 um2
+paola_lwr,outline_freeze,a77790e,finish,0.188,0.000,0.052,0,0,6956989,0.274,3230.40 x 2153.60 outline at freeze; band chains and SRAM clocks set in the ECO; skew 0.650 ns; hold buffers 1.84%; cell area 266927 um2
