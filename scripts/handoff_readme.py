@@ -296,7 +296,10 @@ def write_readme(arguments):
     present = [level for level in arguments.ir_levels.split() if os.path.isdir(os.path.join(folder, "ir", level))]
     missing = [level for level in arguments.ir_levels.split() if level not in present]
     if present:
-        text += wrap(f"The IR reports of {listed(present)} are in ir/LEVEL/.")
+        text += wrap(f"The IR reports of {listed(present)} are in ir/LEVEL/, from each level's whole sign-off "
+                     "run. The top's analysis counts each partition at the power of the partition's own run, "
+                     "drawn at its supply pins, and feeds the top at every TopMetal2 strap as an ideal "
+                     "supply. VDD.current.csv and VSS.current.csv give the current of every segment and via in amperes.")
     if missing:
         text += wrap(f"No IR reports of {listed(missing)} were found in build/signoff/LEVEL/ir, "
                      f"so ir/ holds none for {'it' if len(missing) == 1 else 'them'}.")
