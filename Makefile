@@ -56,11 +56,11 @@ signoff-paola_lwr: signoff-render_part
 
 # Everything from a clean checkout: both levels to GDS, the sign-off command
 # at each level, and the project's own checks of the routed netlists.
+# The IR sum reads both whole runs, so it is made after them.
 signoff: layout $(addprefix equiv-final-,$(LEVELS)) netlist-sim measure \
     $(addprefix check-tm2-,$(LEVELS)) $(addprefix check-current-density-,$(LEVELS)) check-antenna-strict-paola_lwr \
-    signoff-render_part signoff-paola_lwr check-ir-sum
-
-check-ir-sum: signoff-render_part signoff-paola_lwr
+    signoff-render_part signoff-paola_lwr
+	$(MAKE) check-ir-sum
 
 # Continuous integration: the README's test command
 ci: synth equiv place-render_part place-paola_lwr \
