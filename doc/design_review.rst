@@ -119,10 +119,10 @@ that covers it. Bench runs are named by their ``+test`` plusarg
      - The clock plan quotes DIN, books 0.9% of the 2% hold-buffer target for
        SRAM inputs, hangs the tile-read registers on their partition's
        branch, and gives partition outputs a minimum budget.
-     - Clock plan in the specification; ``make measure-hold-area`` on the
-       first full pass: 1.65% of the cell area, most of the top's on SRAM
-       DIN and address pins (run record of the first full pass). The
-       tile-read registers do not yet share a branch with their partition.
+     - The clock plan (``doc/clock_plan.rst``); ``make measure-hold-area`` on
+       the release layout (commit ``a77790e``): 1.84% of the cell area
+       (1.65% on the first full pass). The tile-read registers do not share
+       a branch with their partition (F-7).
    * - DR-11
      - With mirrored partitions, banks appear as MY or R180 in the flat
        layout and break the R0-or-MX rule.
