@@ -51,7 +51,7 @@ proc eco_extract {} {
 # capacitance of the cell library, one load alone breaks them. The platform's
 # copy of the top's SRAM view gives A_DOUT a max_capacitance of "6.4e-14" in
 # pF units (the kit's own view has 0.064), so at the top 480 SRAM outputs
-# break a limit of about 0 that repair_design can't mend (RSZ-9601). They are
+# break a limit of about 0 that repair_design can't mend. They are
 # counted apart and start no repair.
 set eco_least_input_cap ""
 foreach lib_pin [get_lib_pins -quiet sg13g2_stdcell*/sg13g2_*/*] {

@@ -3,9 +3,9 @@ Partition corridor: global route overflow
 
 The first full pass ended the partition's global route with 45 gcell edges
 carrying more wires than free tracks, all at the west corridor and the drain
-band's west end (``GRT-9014: 45 gcell edges have more wires than free
-tracks``). The detailed route closed it with no marker, but the issue was
-open.
+band's west end (45 gcell edges with more wires than free tracks, by the
+router's report). The detailed route closed it with no marker, but the
+congestion stayed.
 
 Which nets cross the corridor
 -----------------------------
