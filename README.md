@@ -20,8 +20,9 @@ since commit `498414d` and has not changed.
 ## Targets against results
 
 Every figure comes from the layout that `make layout` builds at commit
-`a77790e`, on the outline fixed at RTL freeze. Later commits change only
-documents and records, and rebuild the same layout. The sign-off rows are
+`a77790e`, on the outline fixed at RTL freeze. Later commits change
+documents, records, make targets and comments, and rebuild the same layout
+byte for byte. The sign-off rows are
 the `--release` runs recorded in runs/release_1_0.rst; the others come from
 `make measure` and the project's checks on that layout.
 
