@@ -10,8 +10,8 @@ hand edit of a database.
 Removal and the port-buffer rule at the top
 -------------------------------------------
 
-On the layout of commit ``0ae90d5`` the top's sign-off run failed two
-checks:
+On the layout of commit ``0ae90d5`` a sign-off run of the top (every group
+but the decks and the logic proofs) failed two checks:
 
 .. code-block:: text
 
@@ -21,12 +21,13 @@ checks:
            fail removal/shift/slow_1p08V_125C: -0.012137 ns (at least 0), core_rst_n to u_core_reset.stage2$_DFF_PN0_/RESET_B; 3 of 326 endpoints miss, by 0.03477 ns in all
 
 During placement the repair had already put a buffer (``rebuffer2537``)
-between ``core_rst_n`` and its loads, so the port buffering step added
-none, and the setup repair after the clock tree then took that buffer out. The port then met its synchronizer directly, and in shift mode,
-where the port's least input delay is 0, the shorter path missed removal.
-From the clock tree on, the top's port buffers are now dont_touch
-(``keep_port_buffers``, commit ``dc20f54``). The partition's port buffers
-had survived its repairs, so its signed-off layout was kept as it was.
+between ``core_rst_n`` and its loads, so the port buffering step added none,
+and the clock tree stage, which repairs timing, then took that buffer out. The
+port then met its synchronizer directly, and in shift mode, where the port's
+least input delay is 0, the shorter path missed removal. From the clock tree
+on, the top's port buffers are now dont_touch (``keep_port_buffers``, commit
+``dc20f54``). The partition's port buffers had survived its repairs, so its
+signed-off layout was kept as it was.
 
 .. list-table::
    :header-rows: 1
