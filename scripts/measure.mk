@@ -57,7 +57,8 @@ $(MEASURE_OUT)/timing/%.txt: $(call measure_final,paola_lwr).v $(call measure_fi
 flat-timing: $(foreach run,$(MEASURE_RUNS),$(MEASURE_OUT)/timing/$(run).txt)
 	@$(call measure_judge,$^,$(words $^),$(MEASURE_OUT)/flat_timing.txt)
 
-# Self-test: a top netlist without u_part3, and the partition's SPEF passed off as the top's
+# Self-test: a top netlist without u_part3, the partition's SPEF passed off as the top's, and a top
+# netlist whose partitions take no tile words
 flat-timing-selftest: $(call measure_final,paola_lwr).v
 	@mkdir -p $(MEASURE_SELFTEST)
 	@echo "flat timing on a top netlist without u_part3, which must fail"
@@ -70,7 +71,13 @@ flat-timing-selftest: $(call measure_final,paola_lwr).v
 	@! ( $(call measure_judge,$(MEASURE_SELFTEST)/stray_spef/func_slow.txt,1,$(MEASURE_SELFTEST)/stray_spef/judged.txt) )
 	@grep -q "paola_lwr_stray.spef line [0-9]*, .* not found" $(MEASURE_SELFTEST)/stray_spef/func_slow.spef.log
 	@grep -q "^status FAIL.* SPEF warnings" $(MEASURE_SELFTEST)/stray_spef/func_slow.rpt
-	@echo "flat-timing self-test: both bad inputs failed"
+	@echo "flat timing on a top netlist whose partitions take no tile words, which must fail"
+	@awk '/\.tile_data\(\{/{skip = 1; print "    .tile_data(),"; next} skip{if (/\}\),?$$/) skip = 0; next} 1' $< \
+	  > $(MEASURE_SELFTEST)/paola_lwr_no_tile_words.v
+	@! ( $(call measure_flat,func,slow,$(MEASURE_SELFTEST)/no_tile_words,$(MEASURE_SELFTEST)/paola_lwr_no_tile_words.v,$(call measure_spef,paola_lwr,slow)) \
+	  && $(call measure_judge,$(MEASURE_SELFTEST)/no_tile_words/func_slow.txt,1,$(MEASURE_SELFTEST)/no_tile_words/judged.txt) )
+	@grep -q "no setup path carries a tile word into a partition" $(MEASURE_SELFTEST)/no_tile_words/func_slow.rpt
+	@echo "flat-timing self-test: all three bad inputs failed"
 
 # Clock insertion and skew from the functional runs, judged at the slow corner
 CLOCK_INSERTION_LIMIT ?= 5.1
