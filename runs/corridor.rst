@@ -10,9 +10,9 @@ congestion stayed.
 Which nets cross the corridor
 -----------------------------
 
-We counted the routed nets of the partition's final DEF that have a vertical
-wire in the corridor (x below 81 um) at the height of the lowest bank
-(y = 170 um), and followed each through buffers to its driver and loads:
+The routed nets of the partition's final DEF that have a vertical wire in
+the corridor (x below 81 um) at the height of the lowest bank (y = 170 um)
+were counted, and each was followed through buffers to its driver and loads:
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,7 @@ so its drop and its current densities covered only the top's own cells.
 What sign-off does with the partitions
 --------------------------------------
 
-We read the top's ``power`` and ``ir`` groups of the sign-off command on the
+The top's ``power`` and ``ir`` groups of the sign-off command were run on the
 layout of commit ``a77790e`` (``signoff run signoff/paola_lwr.toml --only
 ...``, output in ``build/signoff/paola_lwr.pre``). The command now counts
 each hardened partition at the power of the partition's own whole run, and
@@ -27,7 +27,7 @@ says so:
 the power that the IR analysis places on each instance gives each partition
 0.03854 W.
 
-On the way there we had first given the partition's timing views the
+An earlier version of the flow gave the partition's timing views the
 partition's workload power as their leakage, the usual way to make a
 timing model carry power. With the command's own count on top, each
 partition then drew 77.08 mW in the IR analysis, twice its 38.54 mW, and the

@@ -1,7 +1,7 @@
 First mutant runs
 =================
 
-We ran ``signoff run signoff/LEVEL.toml --only mutants`` at both levels on
+``signoff run signoff/LEVEL.toml --only mutants`` was run at both levels on
 commit ``8a2871b`` (testbench of ``288461e``). Both passed the bars; the top
 took 309 s and the partition 254 s. The survivors below are open and each
 needs a better test.

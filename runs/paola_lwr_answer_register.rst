@@ -3,9 +3,9 @@ Register stage on the table answers at the top
 
 The first top placement (place_1) missed by 1.261 ns on one endpoint, the
 register file's read of the partitions' ``cfg_rdata``, which leave the
-partitions on their south edge. We added one register stage on the four
-answers inside the register file (commit ``dd03af0``) and placed again with
-the same scripts.
+partitions on their south edge. One register stage was added on the four
+answers inside the register file (commit ``dd03af0``), and the top was placed
+again with the same scripts.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,7 @@ counters' own carry chains ran 1.6 mm north and back (``counter[35]`` to
 band did not help as written: only its 131 named registers carry the
 hierarchy prefix, and detailed placement failed (DPL-0036) on the rest.
 
-We took the stage out again. The same RTL as place_1, synthesized from the
+The stage was taken out again. The same RTL as place_1, synthesized from the
 committed top (``14c6fc7``, which includes the later top-level edits), then
 placed at -0.316 ns, inside the target of -0.33 ns, with the worst path inside
 the register file. The table answers no longer set the worst path. The

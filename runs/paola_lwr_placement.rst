@@ -1,7 +1,7 @@
 First placement of paola_lwr
 ============================
 
-We placed the top from the first synthesis netlist
+The top was placed from the first synthesis netlist
 (``build/paola_lwr/synth/paola_lwr.v``, 6,181 cells, 2,277 flops, the four
 partitions as black boxes) on commit ``f6e1c9d`` with the layout scripts of
 the working tree. The partitions came in as the abstract LEF and the slow
@@ -32,7 +32,7 @@ playback logic:
 Every register that DOUT drives directly is now held in a strip of four rows
 in front of its buffer's pins. The worst such path then has 0.52 ns to spare.
 
-We also tried holding the north band's units, and then the register file
+Two further runs held the north band's units, and then the register file
 alone, in a region of the north band. Cells that serve both bands then had
 almost no rows outside the regions, and the placer put them in the slivers
 beside the macro gaps, 1.7 mm from their other ends (-45 ns and -8.7 ns).

@@ -1,12 +1,12 @@
 First placement of render_part
 ==============================
 
-We placed the partition from the first synthesis netlist
+The partition was placed from the first synthesis netlist
 (``build/render_part/synth/render_part.v``, 19,683 cells, 4,048 flops) on
 commit ``f6e1c9d`` with the layout scripts of the working tree, at the slow
 corner with ideal clocks and the functional SDC, 4 threads. Earlier trials on
-a netlist of our own from the same RTL gave the same cell count within 40
-cells.
+a netlist from another synthesis run of the same RTL gave the same cell count
+within 40 cells.
 
 .. code-block:: sh
 

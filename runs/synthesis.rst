@@ -1,7 +1,7 @@
 First synthesis
 ===============
 
-We synthesized both levels from the working tree on commit ``ed42b2e``, where
+Both levels were synthesized from the working tree on commit ``ed42b2e``, where
 the RTL of ``rtl/render_part/`` and ``rtl/top/`` was not yet committed. The
 input stamps of the runs were ``4fa198304c4f`` (``render_part``) and
 ``e5269faf246a`` (``paola_lwr``), the first twelve digits of the SHA-256 of

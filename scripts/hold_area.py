@@ -2,11 +2,11 @@
 """Area of the hold-repair buffers of both levels against a share of the cell area.
 
 The layout tool names every buffer that its hold repair inserts holdN, as
-OpenROAD's resizer does. We found that by comparing the netlist written right
-after the clock tree with the one written after repair_timing -hold: every
-added instance carried that name, and their number matched the count in the
-repair's log, as it also does summed over the clock-tree and routing logs of
-the partition. Here the name is matched in the final DEF, and each match is
+OpenROAD's resizer does. A comparison of the netlist written right after the
+clock tree with the one written after repair_timing -hold showed that name on
+every added instance, and their number matched the count in the repair's
+log, as it also does summed over the clock-tree and routing logs of the
+partition. Here the name is matched in the final DEF, and each match is
 checked against the placed DEF, which comes before any hold repair. A match
 that already exists there, or that is not a one-input one-output cell, fails
 the check, because the name would then no longer single out the repair's

@@ -298,7 +298,7 @@ def complete(arguments):
             print(f"lef_antenna: {fault}", file=sys.stderr)
         raise Failure(f"{len(faults)} faults in {arguments.abstract} against {arguments.def_file}")
 
-    # Our line goes after the writer's own header line
+    # The added line goes after the writer's own header line
     header = f"# antenna data completed by scripts/lef_antenna.py from the routed DEF of {design} ({completed} pins)"
     written = []
     for number, line in enumerate(lines):

@@ -11,7 +11,7 @@ EDGE_ORDER = ("north", "east", "south", "west")
 DIRECTIONS = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout", "FEEDTHRU": "feedthrough"}
 SUPPLY_USES = ("POWER", "GROUND")
 
-# Pin keywords that carry values we do not need, with the number of values
+# Pin keywords whose values the table leaves out, with the number of values
 SKIPPED = {
     "SPECIAL": 0, "NETEXPR": 1, "SUPPLYSENSITIVITY": 1, "GROUNDSENSITIVITY": 1, "ANTENNAMODEL": 1,
     "ANTENNAPINPARTIALMETALAREA": 1, "ANTENNAPINPARTIALMETALSIDEAREA": 1,

@@ -109,9 +109,9 @@ module render_intensity (
     newton_low  <= mantissa_full * seed_pipe[5][7:0];
   end
 
-  // Stage 7: U = 65536 - ((M x Y0) >> 15), or 0 below zero. We take
-  // (2^31 + 2^15 - 1 - M x Y0) >> 15, which is the same value, so the sum of
-  // the halves and the subtraction share one carry chain.
+  // Stage 7: U = 65536 - ((M x Y0) >> 15), or 0 below zero. This is computed
+  // as (2^31 + 2^15 - 1 - M x Y0) >> 15, which is the same value, so the sum
+  // of the halves and the subtraction share one carry chain.
   logic [32:0] newton_rest;
   logic [16:0] correction;
 

@@ -48,7 +48,7 @@ module drain_sum (
   );
 
   // A pair sum of 16384 or more saturates the code whatever the other pair adds,
-  // so we keep each pair clipped to 16384 and the final add short.
+  // so each pair is clipped to 16384 and the final add stays short.
   for (genvar b = 0; b < 8; b++) begin : g_pair
     assign sum_low[b] = {1'b0, captured[0][16*b +: 16]} + {1'b0, captured[1][16*b +: 16]};
     assign sum_high[b] = {1'b0, captured[2][16*b +: 16]} + {1'b0, captured[3][16*b +: 16]};

@@ -124,8 +124,8 @@ module playback (
   end
 
   // Trigger spacing, one stage ahead of the outcome. The trigger in the outcome
-  // stage may be played at the same edge, so we also measure against its time
-  // and take that result when it was played.
+  // stage may be played at the same edge, so the spacing is also measured
+  // against its time, and that result is taken when it was played.
   assign spacing_last = trigger_time - last_time;
   assign spacing_ahead = trigger_time - decide_time;
 
