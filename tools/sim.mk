@@ -1,4 +1,4 @@
-# Project simulations of our own, run by poppy
+# Project simulations, run by poppy
 
 SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_MODELS := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
