@@ -69,4 +69,4 @@ ci: synth equiv place-render_part place-paola_lwr \
     layout layout-checks-render_part layout-checks-paola_lwr $(addprefix equiv-final-,$(LEVELS)) \
     netlist-sim netlist-sim-selftest measure measure-selftest \
     $(addprefix check-tm2-,$(LEVELS)) check-tm2-selftest check-current-density-selftest check-antenna-strict-selftest \
-    lef-antenna-selftest pin-table-selftest check-ir-sum-selftest
+    lef-antenna-selftest pin-table-selftest check-ir-sum-selftest run-row-selftest

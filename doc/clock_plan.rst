@@ -6,8 +6,9 @@ top's datapath, its eight SRAMs and the four partitions with their sixteen
 banks. ``ring_clk`` (20 MHz) clocks only the ring node at the top, and its
 crossings into the core are synchronized. This document covers ``core_clk``.
 The targets are a skew of at most 0.7 ns over every register and SRAM clock
-pin of both levels and an insertion of at most 5.1 ns from the subsystem's
-clock pin, both at the slow corner.
+pin of both levels, an insertion of at most 5.1 ns from the subsystem's
+clock pin, and every SRAM clock inside the window derived under SRAM clock
+arrivals, all at the slow corner.
 
 Every figure in the measured column comes from ``make measure`` (flat
 timing of both levels with their extracted parasitics,
@@ -105,16 +106,87 @@ corner.
 SRAM clock arrivals
 -------------------
 
-Every SRAM clock runs 0.40 ns before the register mean of both levels. The
-macros' clock-to-output is 5.15 to 5.40 ns at the slow corner, so the read
-path needs that room, and the address and data inputs have hold times to
-spare once the flop's clock-to-output is added (next section).
+Every SRAM clock is aimed 0.40 ns before the register mean of both levels at
+the slow corner, and the ECO stage sets each SRAM clock buffer towards that
+aim. We call an SRAM's clock arrival less the register mean its offset, so
+the aim is an offset of -0.40 ns. The early clock gives the read path room,
+because the macros' clock-to-output is 5.04 to 5.57 ns at the slow corner and
+the read data goes straight into a register in the strip in front of the
+pins. It also eases hold at the SRAM inputs (next section).
+
+An offset may stray from the aim within a window that the SRAMs' own timing
+sets. Each edge takes the launching and capturing registers at the register
+mean, at the slow corner, with the clock uncertainty of the constraints
+(0.20 ns for setup, 0.05 ns for hold). The registers' own spread around the
+mean is left to flat timing, which times every path with its own arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - set by
+     - arithmetic, ns
+     - offset
+   * - late
+     - read data into the register in the strip
+     - 6.666 period - 0.20 uncertainty - 0.34 register setup - 5.57
+       clock-to-output - 0.05 wire
+     - +0.51 ns
+   * - late
+     - hold at the data inputs (DIN), one delay cell
+     - 0.24 clock-to-output of the launching register + 0.54 delay
+       cell - 1.03 hold - 0.05 uncertainty
+     - -0.30 ns
+   * - late
+     - hold at the address inputs, one delay cell
+     - 0.24 + 0.54 - 0.85 - 0.05
+     - -0.12 ns
+   * - early
+     - setup at the SRAM inputs
+     - -0.091 latest SRAM offset - 0.579 worst setup slack
+     - -0.67 ns
+   * - early
+     - skew of 0.7 ns over all sinks
+     - 0.15 latest register after the mean - 0.70
+     - -0.55 ns
+
+The window is therefore -0.55 to -0.30 ns. The flow keeps aiming at
+-0.40 ns, which leaves 0.15 ns to the early edge and 0.10 ns to the late
+one, about what the ECO stage reaches for a top SRAM clock.
+
+The hold edges are where one delay cell stops covering the input's hold
+(next section). The read edge takes the largest clock-to-output in the kit's
+Liberty tables at the slow corner (the bank macro at a slow clock edge and
+full load), the setup time of the scan flop (``sg13g2_sdfrbpq_1``) at sharp
+edges, and 0.05 ns for the wire into the strip. It lies far outside the
+window, so the read path is not what holds the SRAM clocks early.
+
+The data and address setup times are negative throughout the kit's Liberty
+tables (DIN -1.10 to -0.31 ns, address -1.27 to -0.07 ns), and the enables
+need at most 0.97 ns, so the early edge from input setup is taken from flat
+timing rather than from the Liberty. Flat timing meets setup at every
+endpoint with at least 0.579 ns (run ``func_slow`` of ``make flat-timing``,
+layout of ``a77790e``), where the latest SRAM offset is -0.091 ns. An SRAM clock that moves earlier loses the same amount of setup
+slack on its inputs, so every SRAM clock may move to -0.67 ns before any
+input fails.
+
+The skew of 0.7 ns counts the SRAM clock pins, and the latest sink is a
+register. We take the latest register 0.15 ns after the mean, which is how
+far the ECO stage lets a clock gate's registers stray from their target (the
+latest lies 0.135 ns after the mean on the layout of ``a77790e``, a register
+of ``u_part0``'s bank 1). An SRAM clock earlier than -0.55 ns would then take
+the skew past its limit.
+
+``make measure-clock`` judges every SRAM clock pin of both levels, 40 in all,
+against the window at the slow corner. A pin outside it fails the check with
+one line that names the pin, its offset and the edge. The measured offsets
+on the layout of ``a77790e`` are:
 
 .. list-table::
    :header-rows: 1
 
    * - group, slow corner
-     - plan, to the register mean
+     - aim
      - measured mean
      - measured earliest, latest
    * - banks (32 pins)
@@ -126,24 +198,48 @@ spare once the flop's clock-to-output is added (next section).
      - -0.355 ns
      - -0.516, -0.091 ns
 
-Six of the eight top SRAMs lie within 0.12 ns of the plan. Two playback
-buffers, ``u_playback.g_buffer[0]`` and ``g_buffer[3]``, arrive 0.25 and
-0.31 ns later than planned. They came out of routing late, the ECO stage's
-extra chain stage in the south band added 0.13 ns, and no tap within reach
-that the stage may take promised an earlier arrival (run record
-``runs/clock_skew.rst``). Being late shortens their inputs' hold lead,
-which flat timing shows they still have. The arrival at every SRAM clock pin, at both
-corners, is listed in the table below.
+Every bank lies inside the window, and so do six of the eight top SRAMs, all
+within 0.12 ns of the aim. Two playback buffers lie after the late edge, so
+``make measure-clock`` fails on this layout:
+
+.. code-block:: text
+
+   clock measurement: FAIL SRAM clock pin u_playback.g_buffer[0].u_ram.u_macro/A_CLK at -0.155 ns, after the late edge of -0.30 ns
+   clock measurement: FAIL SRAM clock pin u_playback.g_buffer[3].u_ram.u_macro/A_CLK at -0.091 ns, after the late edge of -0.30 ns
+
+They came out of routing late, the ECO stage's extra chain stage in the
+south band added 0.13 ns, and no tap within reach that the stage may take
+promised an earlier arrival (run record "Clock skew across both levels",
+section "What is left"). Flat timing still meets hold at their inputs, as at
+every endpoint, so they miss the allowance of one delay cell per input
+rather than a timing check. The offset farthest from the aim is also written
+to the summary line of ``make measure-clock`` (``sram_offset_worst``) at both
+corners, -0.091 ns at the slow corner and -0.054 ns at the fast corner on
+this layout. The arrival at every SRAM clock pin, at both corners, is listed
+in the table below.
 
 .. include:: clock_plan_srams.rst
 
 Hold at the SRAM inputs
 -----------------------
 
-An SRAM input is launched by a top or partition register at the register
-mean and captured by the SRAM clock, 0.40 ns earlier. Its hold check
-therefore needs the SRAM's hold time plus 0.40 ns, less the launching flop's
-clock-to-output (about 0.24 ns at the slow corner), as delay on the path.
+An SRAM input is launched by a register of the top or of a partition at the
+register mean, and the SRAM samples it at its own clock edge, 0.40 ns
+earlier at the aim. The SRAM needs the old value for its hold time after
+that edge, and the new value leaves the register one clock-to-output after
+the mean. The path into the SRAM must therefore delay the new value by the
+hold time less the SRAM's lead and less the register's clock-to-output, plus
+the hold uncertainty of 0.05 ns. An SRAM clock that comes later needs the
+same amount more of delay on every input.
+
+The hold times are those of the kit's Liberty at sharp edges, within
+0.02 ns for both macros, and they grow with a slower clock edge. The
+launching register's clock-to-output is that of ``sg13g2_dfrbpq_1`` at its
+lightest load (0.24 ns slow, 0.11 ns fast), and the scan flops are slower,
+which only helps. At the fast corner the offsets
+shrink with the other delays, and the aim comes out at about -0.17 ns (mean
+of all SRAM pins -0.172 ns, ``make measure-clock`` on the layout of
+``a77790e``).
 
 .. list-table::
    :header-rows: 1
@@ -155,21 +251,26 @@ clock-to-output (about 0.24 ns at the slow corner), as delay on the path.
      - delay needed, fast
    * - data (DIN)
      - 1.03 ns
-     - about 1.19 ns
+     - 1.03 - 0.40 - 0.24 + 0.05 = 0.44 ns
      - 0.41 ns
-     - about 0.45 ns
+     - 0.41 - 0.17 - 0.11 + 0.05 = 0.18 ns
    * - address
      - 0.85 ns
-     - about 1.01 ns
+     - 0.85 - 0.40 - 0.24 + 0.05 = 0.26 ns
      - 0.34 ns
-     - about 0.38 ns
+     - 0.34 - 0.17 - 0.11 + 0.05 = 0.11 ns
 
-Most of that delay comes from the wire and the input buffering, and the
-rest is hold buffers. For the 1,344 SRAM data and address inputs of both
-levels one delay cell each is about 21,400 um2, or 0.9% of the cell area.
-The measured hold buffers take 1.84% of the cell area of both levels
-(41,706 um2 of 2,264,850 um2, the partition counted four times), against
-the 2% target (``make measure-hold-area``).
+Part of that delay comes from the wire and the input buffering, and the rest
+is hold buffers. One delay cell (``sg13g2_dlygate4sd3_1``, at least 0.54 ns
+slow and 0.24 ns fast) covers every row even with no wire at all, so we
+allow one cell for each SRAM data and address input. For the 1,344 such
+inputs of both levels (64 data and 8 address bits at each top SRAM, 32 data
+and twice 8 address bits at each bank) that is about 21,900 um2, or 1.0% of
+the cell area. The measured hold buffers take 1.84% of the cell area of both
+levels (41,706 um2 of 2,264,850 um2, the partition counted four times)
+against the 2% target (``make measure-hold-area``), so a second cell on
+every input would not fit. That is why the window's late edge lies where
+one cell stops covering a data input, at an offset of -0.30 ns.
 
 Port budgets
 ------------

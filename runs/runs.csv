@@ -1,15 +1,15 @@
-level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization,notes
-render_part,trial_free,f6e1c9d,place,-0.039,-0.229,-0.546,711,,1294204,0.523,own synthesis of the RTL; 785.28 x 1648.08 outline; no bands; corridor with rows; overflow from the congestion report
-render_part,trial_bands_issue_in_band,f6e1c9d,place,-5.660,-241.221,-0.594,10267,,1294204,0.554,own synthesis; issue stage in the bands; kernel to issue compare round the corridor; overflow from the congestion report
-render_part,free_66,f6e1c9d,place,-1.118,-11.589,-0.668,4985,,1205154,0.628,785.28 x 1534.68; corridor without rows; no bands; 2805 edges over adjusted capacity
-render_part,place_1,f6e1c9d,place,-0.197,-1.774,-0.670,1643,,1205154,0.658,bands and trunks; 1034 edges over adjusted capacity with free tracks; corridor nets 265/211/214/157
-paola_lwr,free,f6e1c9d,place,-0.408,-6.427,-0.681,1154,,6581682,0.337,3230.40 x 2037.42; playback read registers 800 um from DOUT; overflow from the congestion report
-paola_lwr,place_1,f6e1c9d,place,-1.261,-1.266,-0.662,4938,,6581682,0.336,read strips; one endpoint: register file read of partition cfg_rdata; 3171 edges over adjusted capacity with free tracks
-paola_lwr,answer_register,dd03af0,place,-4.864,-57.408,-0.650,1714,,6581682,0.345,table answers registered before the select; the register file was drawn towards the south band and its counters crossed the die
-paola_lwr,place_2,8a2871b,place,-0.316,-0.896,-0.649,1983,,6581682,0.337,answer register taken out again; RTL of 14c6fc7; worst path a counter clear in the register file
-render_part,first_routed,e493d00,finish,0.375,0.000,0.126,0,0,1205154,0.719,flow's figures with the aim's 1.15 share; sign-off missed port paths by 1.18 ns (SDC read before the tree); cell area 502128 um2
-paola_lwr,first_routed,51977de,finish,0.088,0.000,0.115,0,0,6581682,0.445,partition views from the routed partition; flat skew 1.43 ns; hold buffers 2.66%; cell area 287102 um2
-render_part,full_pass,1456241,finish,0.249,0.000,0.051,45 edges,0,1205154,0.719,SIGNOFF PASS; flat setup +0.573 ns and hold +0.059 ns with the top; cell area 502264 um2
-paola_lwr,full_pass,1456241,finish,0.246,0.000,0.051,0,0,6581682,0.438,partition clock trunk and 3-stage chain; skew 0.868 ns; hold buffers 1.65%; cell area 282357 um2
-render_part,outline_freeze,a77790e,finish,0.326,0.000,0.073,0,0,1217027,0.703,785.28 x 1549.80 outline at freeze; corridor 0 gcell edges over free tracks; ECO changed nothing; cell area 499481 um2
-paola_lwr,outline_freeze,a77790e,finish,0.188,0.000,0.052,0,0,6956989,0.274,3230.40 x 2153.60 outline at freeze; band chains and SRAM clocks set in the ECO; skew 0.650 ns; hold buffers 1.84%; cell area 266927 um2
+level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization,skew_ns,sram_offset_worst_ns,notes
+render_part,trial_free,f6e1c9d,place,-0.039,-0.229,-0.546,711,,1294204,0.523,,,own synthesis of the RTL; 785.28 x 1648.08 outline; no bands; corridor with rows; overflow from the congestion report
+render_part,trial_bands_issue_in_band,f6e1c9d,place,-5.660,-241.221,-0.594,10267,,1294204,0.554,,,own synthesis; issue stage in the bands; kernel to issue compare round the corridor; overflow from the congestion report
+render_part,free_66,f6e1c9d,place,-1.118,-11.589,-0.668,4985,,1205154,0.628,,,785.28 x 1534.68; corridor without rows; no bands; 2805 edges over adjusted capacity
+render_part,place_1,f6e1c9d,place,-0.197,-1.774,-0.670,1643,,1205154,0.658,,,bands and trunks; 1034 edges over adjusted capacity with free tracks; corridor nets 265/211/214/157
+paola_lwr,free,f6e1c9d,place,-0.408,-6.427,-0.681,1154,,6581682,0.337,,,3230.40 x 2037.42; playback read registers 800 um from DOUT; overflow from the congestion report
+paola_lwr,place_1,f6e1c9d,place,-1.261,-1.266,-0.662,4938,,6581682,0.336,,,read strips; one endpoint: register file read of partition cfg_rdata; 3171 edges over adjusted capacity with free tracks
+paola_lwr,answer_register,dd03af0,place,-4.864,-57.408,-0.650,1714,,6581682,0.345,,,table answers registered before the select; the register file was drawn towards the south band and its counters crossed the die
+paola_lwr,place_2,8a2871b,place,-0.316,-0.896,-0.649,1983,,6581682,0.337,,,answer register taken out again; RTL of 14c6fc7; worst path a counter clear in the register file
+render_part,first_routed,e493d00,finish,0.375,0.000,0.126,0,0,1205154,0.719,,,flow's figures with the aim's 1.15 share; sign-off missed port paths by 1.18 ns (SDC read before the tree); cell area 502128 um2
+paola_lwr,first_routed,51977de,finish,0.088,0.000,0.115,0,0,6581682,0.445,1.430,,partition views from the routed partition; flat skew 1.43 ns; hold buffers 2.66%; cell area 287102 um2
+render_part,full_pass,1456241,finish,0.249,0.000,0.051,45 edges,0,1205154,0.719,,,SIGNOFF PASS; flat setup +0.573 ns and hold +0.059 ns with the top; cell area 502264 um2
+paola_lwr,full_pass,1456241,finish,0.246,0.000,0.051,0,0,6581682,0.438,0.868,-0.137,partition clock trunk and 3-stage chain; skew 0.868 ns; hold buffers 1.65%; cell area 282357 um2
+render_part,outline_freeze,a77790e,finish,0.326,0.000,0.073,0,0,1217027,0.703,,,785.28 x 1549.80 outline at freeze; corridor 0 gcell edges over free tracks; ECO changed nothing; cell area 499481 um2
+paola_lwr,outline_freeze,a77790e,finish,0.188,0.000,0.052,0,0,6956989,0.274,0.650,-0.091,3230.40 x 2153.60 outline at freeze; band chains and SRAM clocks set in the ECO; skew 0.650 ns; hold buffers 1.84%; cell area 266927 um2

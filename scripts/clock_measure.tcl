@@ -6,7 +6,10 @@ set out_dir $::env(OUT_DIR)
 set insertion_limit $::env(INSERTION_LIMIT)
 set skew_limit $::env(SKEW_LIMIT)
 set sram_target $::env(SRAM_TARGET)
+set sram_early $::env(SRAM_EARLY)
+set sram_late $::env(SRAM_LATE)
 set expected_srams $::env(EXPECTED_SRAMS)
+set expected_sram_pins $::env(EXPECTED_SRAM_PINS)
 set partitions $::env(PARTITIONS)
 set judged_clock core_clk
 file mkdir $out_dir
@@ -55,12 +58,12 @@ proc read_sinks {file} {
 }
 
 # Figures of one clock
-# We take the late arrival of the rising edge, derates included, at every
-# register clock pin of both levels and every SRAM clock pin. Insertion is the
-# largest of them and skew the largest less the smallest. Clock gates are no
-# sinks.
+# The figures use the late arrival of the rising edge, derates included, at
+# every register clock pin of both levels and every SRAM clock pin. Insertion
+# is the largest of them and skew the largest less the smallest. Clock gates
+# are no sinks.
 proc clock_figures {late early clock} {
-  global partitions
+  global partitions sram_target
   set kinds [dict get $late $clock]
   set flops {}
   set srams {}
@@ -117,14 +120,20 @@ proc clock_figures {late early clock} {
   set register_mean [mean $flops]
   set instances {}
   set offsets [dict create]
+  set worst {}
   dict for {owner pins} $sram_pins {
     dict for {pin time} $pins {
+      set offset [expr {$time - $register_mean}]
       lappend instances [file dirname $pin]
-      dict set offsets $owner $pin [expr {$time - $register_mean}]
+      dict set offsets $owner $pin $offset
+      if {![llength $worst] || abs($offset - $sram_target) > abs([lindex $worst 1] - $sram_target)} {
+        set worst [list $pin $offset]
+      }
     }
   }
   dict set figures sram_instances [llength [lsort -unique $instances]]
   dict set figures sram_offsets $offsets
+  dict set figures sram_worst $worst
 
   # Partition clock pins
   set pins [dict create]
@@ -199,6 +208,8 @@ proc report_run {report file late early} {
         puts $report [format "%-10s %6d %10s %10s %10s" $owner [llength $values] [ns [mean $values]] \
                         [ns [tcl::mathfunc::min {*}$values]] [ns [tcl::mathfunc::max {*}$values]]]
       }
+      puts $report ""
+      puts $report "farthest from the plan: [lindex $sram_worst 0] at [ns [lindex $sram_worst 1]] ns"
     }
 
     # Arrival by group of sinks
@@ -241,12 +252,18 @@ proc report_run {report file late early} {
 set report [open $out_dir/clock.rpt w]
 set lines {}
 set failures {}
-set misses {}
+
+# A failure is a pair of the key that the pending list may name, or none, and its text
+proc fail {key text} {
+  global failures
+  lappend failures [list $key $text]
+}
 
 lassign [read_sinks $judged] late early
 if {![dict exists $late $judged_clock]} {
   error "$judged has no sinks of $judged_clock"
 }
+set outside {}
 foreach entry [report_run $report $judged $late $early] {
   lassign $entry clock figures
   set verdict reported
@@ -254,22 +271,39 @@ foreach entry [report_run $report $judged $late $early] {
     set insertion [dict get $figures insertion]
     set skew [dict get $figures skew]
     if {$insertion > $insertion_limit} {
-      lappend failures "$clock insertion [ns $insertion] ns over $insertion_limit ns"
-      dict set misses measure:clock_insertion 1
+      fail measure:clock_insertion "$clock insertion [ns $insertion] ns over $insertion_limit ns"
     }
     if {$skew > $skew_limit} {
-      lappend failures "$clock skew [ns $skew] ns over $skew_limit ns"
-      dict set misses measure:clock_skew 1
+      fail measure:clock_skew "$clock skew [ns $skew] ns over $skew_limit ns"
     }
     if {[dict get $figures sram_instances] != $expected_srams} {
-      lappend failures "$clock reaches [dict get $figures sram_instances] SRAMs, expected $expected_srams"
+      fail none "$clock reaches [dict get $figures sram_instances] SRAMs, expected $expected_srams"
+    }
+    if {[dict get $figures sram_pins] != $expected_sram_pins} {
+      fail none "$clock reaches [dict get $figures sram_pins] SRAM clock pins, expected $expected_sram_pins"
     }
     foreach part $partitions {
       if {![dict exists $figures partition_pins $part]} {
-        lappend failures "no clock pin arrival for $part"
+        fail none "no clock pin arrival for $part"
       }
     }
+
+    # SRAM clock window
+    dict for {owner pins} [dict get $figures sram_offsets] {
+      dict for {pin offset} $pins {
+        if {$offset < $sram_early} {
+          lappend outside [list $pin $offset "before the early edge of $sram_early ns"]
+        } elseif {$offset > $sram_late} {
+          lappend outside [list $pin $offset "after the late edge of $sram_late ns"]
+        }
+      }
+    }
+    foreach miss $outside {
+      lassign $miss pin offset edge
+      fail measure:clock_sram_window "SRAM clock pin $pin at [ns $offset] ns, $edge"
+    }
     set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+    set judged_sram_pins [dict get $figures sram_pins]
   }
   lappend lines [list [file rootname [file tail $judged]] $clock $figures $verdict]
 }
@@ -284,10 +318,24 @@ foreach file $reported {
 }
 
 puts $report ""
-puts $report "Limits at [file rootname [file tail $judged]] for $judged_clock: insertion $insertion_limit ns, skew $skew_limit ns"
-puts $report "status [expr {[llength $failures] ? "FAIL [join $failures {, }]" : "PASS"}]"
+puts $report "SRAM clock window at [file rootname [file tail $judged]]: $sram_early to $sram_late ns from the register mean (plan $sram_target ns)"
+puts $report "[expr {$judged_sram_pins - [llength $outside]}] of $judged_sram_pins SRAM clock pins inside"
+foreach miss [lsort -real -index 1 $outside] {
+  lassign $miss pin offset edge
+  puts $report [format "  %-50s %9s  %s" $pin [ns $offset] $edge]
+}
+
+set texts {}
+foreach failure $failures {
+  lappend texts [lindex $failure 1]
+}
+puts $report ""
+puts $report "Limits at [file rootname [file tail $judged]] for $judged_clock: insertion $insertion_limit ns, skew $skew_limit ns,\
+  SRAM clock window $sram_early to $sram_late ns"
+puts $report "status [expr {[llength $failures] ? "FAIL [join $texts {, }]" : "PASS"}]"
 close $report
 
+# One line per run and clock
 set summary [open $out_dir/clock.txt w]
 foreach line $lines {
   lassign $line run clock figures verdict
@@ -295,19 +343,26 @@ foreach line $lines {
   foreach pins [dict values [dict get $figures sram_offsets]] {
     lappend offsets {*}[dict values $pins]
   }
-  set sram_mean [expr {[llength $offsets] ? [ns [mean $offsets]] : "none"}]
-  puts $summary [format "%s %s insertion %s skew %s register_mean %s sram_offset %s %s" $run $clock \
+  set sram_mean none
+  set sram_worst none
+  if {[llength $offsets]} {
+    set sram_mean [ns [mean $offsets]]
+    set sram_worst [ns [lindex [dict get $figures sram_worst] 1]]
+  }
+  puts $summary [format "%s %s insertion %s skew %s register_mean %s sram_offset %s sram_offset_worst %s %s" $run $clock \
                    [ns [dict get $figures insertion]] [ns [dict get $figures skew]] \
-                   [ns [dict get $figures register_mean]] $sram_mean $verdict]
+                   [ns [dict get $figures register_mean]] $sram_mean $sram_worst $verdict]
 }
 close $summary
 
 set summary [open $out_dir/clock.txt]
 puts -nonewline [read $summary]
 close $summary
+
 # Misses listed in the pending list
-# A listed insertion or skew miss leaves the check open, not failed. Any
-# other failure, and a listed row under which nothing fails, fails it.
+# A listed insertion, skew or SRAM window miss leaves the check open, not
+# failed. Any other failure, and a listed row under which nothing fails, fails
+# it.
 set listed {}
 if {[info exists ::env(PENDING)] && [file exists $::env(PENDING)]} {
   set pending [open $::env(PENDING)]
@@ -320,28 +375,29 @@ if {[info exists ::env(PENDING)] && [file exists $::env(PENDING)]} {
   close $pending
 }
 set unlisted {}
+set missed {}
 foreach failure $failures {
-  set key ""
-  dict for {miss value} $misses {
-    if {[string match "*[string range $miss 14 end]*" $failure]} {
-      set key $miss
-    }
-  }
-  if {$key eq "" || ![dict exists $listed $key]} {
-    lappend unlisted $failure
+  lassign $failure key text
+  dict set missed $key 1
+  if {![dict exists $listed $key]} {
+    lappend unlisted $text
   }
 }
 foreach key [dict keys $listed] {
-  if {![dict exists $misses $key]} {
+  if {![dict exists $missed $key]} {
     lappend unlisted "$key is listed as pending but does not fail"
   }
 }
 if {[llength $unlisted]} {
-  puts "clock measurement: FAIL [join $unlisted {, }]"
+  foreach text $unlisted {
+    puts "clock measurement: FAIL $text"
+  }
   exit 1
 }
 if {[llength $failures]} {
-  puts "clock measurement: OPEN [join $failures {, }] (listed in $::env(PENDING))"
+  foreach text $texts {
+    puts "clock measurement: OPEN $text (listed in $::env(PENDING))"
+  }
 } else {
   puts "clock measurement: PASS"
 }

@@ -79,20 +79,29 @@ flat-timing-selftest: $(call measure_final,paola_lwr).v
 	@grep -q "no setup path carries a tile word into a partition" $(MEASURE_SELFTEST)/no_tile_words/func_slow.rpt
 	@echo "flat-timing self-test: all three bad inputs failed"
 
-# Clock insertion and skew from the functional runs, judged at the slow corner
+# Clock insertion, skew and SRAM clock window from the functional runs, judged at the slow corner
+# SRAM offsets are arrivals less the register mean of both levels. The flow
+# aims at the target, and the check accepts the window around it.
 CLOCK_INSERTION_LIMIT ?= 5.1
 CLOCK_SKEW_LIMIT ?= 0.7
 CLOCK_SRAM_TARGET ?= -0.40
+CLOCK_SRAM_EARLY ?= -0.55
+CLOCK_SRAM_LATE ?= -0.30
 CLOCK_SRAMS ?= 24
-measure_clock = PENDING=$(MEASURE_PENDING) JUDGED=$(1) REPORTED="$(2)" OUT_DIR=$(3) INSERTION_LIMIT=$(4) SKEW_LIMIT=$(5) \
-  SRAM_TARGET=$(CLOCK_SRAM_TARGET) EXPECTED_SRAMS=$(CLOCK_SRAMS) PARTITIONS="$(MEASURE_PARTITIONS)" \
+CLOCK_SRAM_PINS ?= 40
+# $(1) judged sinks, $(2) reported sinks, $(3) output folder, $(4) insertion and $(5) skew limit,
+# $(6) pending list if not the project's
+measure_clock = PENDING=$(or $(6),$(MEASURE_PENDING)) JUDGED=$(1) REPORTED="$(2)" OUT_DIR=$(3) INSERTION_LIMIT=$(4) SKEW_LIMIT=$(5) \
+  SRAM_TARGET=$(CLOCK_SRAM_TARGET) SRAM_EARLY=$(CLOCK_SRAM_EARLY) SRAM_LATE=$(CLOCK_SRAM_LATE) \
+  EXPECTED_SRAMS=$(CLOCK_SRAMS) EXPECTED_SRAM_PINS=$(CLOCK_SRAM_PINS) PARTITIONS="$(MEASURE_PARTITIONS)" \
   $(MEASURE_TCLSH) scripts/clock_measure.tcl
 
 .PHONY: measure-clock measure-clock-selftest
 measure-clock: $(MEASURE_OUT)/timing/func_slow.txt $(MEASURE_OUT)/timing/func_fast.txt scripts/clock_measure.tcl
 	$(call measure_clock,$(MEASURE_OUT)/timing/func_slow.sinks,$(MEASURE_OUT)/timing/func_fast.sinks,$(MEASURE_OUT),$(CLOCK_INSERTION_LIMIT),$(CLOCK_SKEW_LIMIT))
 
-# Self-test: limits below the measured tree, and a sink that the clock does not reach
+# Self-test: limits below the measured tree, a sink that the clock does not reach, a stale
+# pending row, and one SRAM clock pin moved past the late edge of its window
 measure-clock-selftest: $(MEASURE_OUT)/timing/func_slow.txt scripts/clock_measure.tcl
 	@mkdir -p $(MEASURE_SELFTEST)/clock
 	@echo "clock measurement with limits of 1.0 and 0.05 ns, which must fail"
@@ -104,11 +113,16 @@ measure-clock-selftest: $(MEASURE_OUT)/timing/func_slow.txt scripts/clock_measur
 	@grep -q "has no clock arrival" $(MEASURE_SELFTEST)/clock/unreached.log
 	@echo "clock measurement with a pending row under which nothing fails, which must fail"
 	@printf 'measure:clock_insertion   stale row\n' > $(MEASURE_SELFTEST)/clock/stale_pending
-	@! PENDING=$(MEASURE_SELFTEST)/clock/stale_pending JUDGED=$(MEASURE_OUT)/timing/func_slow.sinks REPORTED= \
-	  OUT_DIR=$(MEASURE_SELFTEST)/clock INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
-	  SRAM_TARGET=$(CLOCK_SRAM_TARGET) EXPECTED_SRAMS=$(CLOCK_SRAMS) PARTITIONS="$(MEASURE_PARTITIONS)" \
-	  $(MEASURE_TCLSH) scripts/clock_measure.tcl > $(MEASURE_SELFTEST)/clock/stale.log 2>&1
+	@! $(call measure_clock,$(MEASURE_OUT)/timing/func_slow.sinks,,$(MEASURE_SELFTEST)/clock,$(CLOCK_INSERTION_LIMIT),$(CLOCK_SKEW_LIMIT),$(MEASURE_SELFTEST)/clock/stale_pending) \
+	  > $(MEASURE_SELFTEST)/clock/stale.log 2>&1
 	@grep -q "listed as pending but does not fail" $(MEASURE_SELFTEST)/clock/stale.log
+	@echo "clock measurement with one SRAM clock pin moved past the late edge, which must fail"
+	@awk -v early=$(CLOCK_SRAM_EARLY) -v late=$(CLOCK_SRAM_LATE) -v pin_file=$(MEASURE_SELFTEST)/clock/moved_pin \
+	  '!moved && $$2 == "sram" {$$5 += late - early + 0.05; moved = 1; pin = $$6; gsub(/[{}]/, "", pin); print pin > pin_file} 1' \
+	  $(MEASURE_OUT)/timing/func_slow.sinks > $(MEASURE_SELFTEST)/clock/moved.sinks
+	@! $(call measure_clock,$(MEASURE_SELFTEST)/clock/moved.sinks,,$(MEASURE_SELFTEST)/clock,$(CLOCK_INSERTION_LIMIT),$(CLOCK_SKEW_LIMIT)) \
+	  > $(MEASURE_SELFTEST)/clock/moved.log 2>&1
+	@grep -F "SRAM clock pin $$(cat $(MEASURE_SELFTEST)/clock/moved_pin) at" $(MEASURE_SELFTEST)/clock/moved.log | grep -q "after the late edge"
 	@echo "measure-clock self-test: every bad input failed"
 
 # Hold-buffer area against a share of the cell area, the partition counted four times
@@ -179,4 +193,49 @@ CLOCK_PLAN_COMMIT ?= $(shell git rev-parse --short HEAD)
 .PHONY: clock-plan-tables
 clock-plan-tables: $(MEASURE_OUT)/timing/func_slow.txt $(MEASURE_OUT)/timing/func_fast.txt scripts/clock_plan_tables.py
 	$(MEASURE_PYTHON) scripts/clock_plan_tables.py --slow $(MEASURE_OUT)/timing/func_slow.sinks --fast $(MEASURE_OUT)/timing/func_fast.sinks \
-	  --commit $(CLOCK_PLAN_COMMIT) --srams 40 --output $(CLOCK_PLAN_TABLES)
+	  --commit $(CLOCK_PLAN_COMMIT) --srams $(CLOCK_SRAM_PINS) --output $(CLOCK_PLAN_TABLES)
+
+# Row of the run table for the final layouts, from the outputs of make measure
+# The row goes to standard output, so that it can be appended to the table:
+#   make -s run-row RUN=name NOTES="what changed" >> runs/runs.csv
+RUN_ROW_TABLE ?= runs/runs.csv
+RUN_ROW_FINAL = $(foreach level,render_part paola_lwr,$(call measure_final,$(level)).v $(call measure_final,$(level)).def) \
+  $(wildcard $(MEASURE_IN)/*/final/*.spef)
+# $(1) run, $(2) notes, $(3) folder of the measurements, $(4) final views that they must postdate
+run_row = $(MEASURE_PYTHON) scripts/run_row.py --run "$(1)" --notes "$(2)" --table $(RUN_ROW_TABLE) \
+  --flat $(3)/flat_timing.txt --clock $(3)/clock.txt --hold $(3)/hold_area.txt \
+  --utilization $(3)/utilization_paola_lwr.txt --partition-utilization $(3)/utilization_render_part.txt \
+  --die $(call measure_final,paola_lwr).def --final $(4)
+
+.PHONY: run-row run-row-selftest
+run-row: scripts/run_row.py
+	@$(call run_row,$(RUN),$(NOTES),$(MEASURE_OUT),$(RUN_ROW_FINAL))
+
+# Self-test on copies of the measurements: a clock summary missing, cut short or holding one
+# line, and a final view newer than the measurements
+RUN_ROW_SELFTEST = $(MEASURE_SELFTEST)/run_row
+run-row-selftest: scripts/run_row.py
+	@rm -rf $(RUN_ROW_SELFTEST) && mkdir -p $(RUN_ROW_SELFTEST)
+	@cp $(addprefix $(MEASURE_OUT)/,flat_timing.txt clock.txt hold_area.txt utilization_paola_lwr.txt utilization_render_part.txt) \
+	  $(RUN_ROW_SELFTEST)/
+	@cp $(RUN_ROW_SELFTEST)/clock.txt $(RUN_ROW_SELFTEST)/clock_whole.txt
+	@echo "run row from copies of the measurements, which must pass"
+	@$(call run_row,selftest,copies,$(RUN_ROW_SELFTEST),$(RUN_ROW_FINAL)) > $(RUN_ROW_SELFTEST)/row.csv
+	@echo "run row without the clock summary, which must fail"
+	@rm $(RUN_ROW_SELFTEST)/clock.txt
+	@! $(call run_row,selftest,missing,$(RUN_ROW_SELFTEST),$(RUN_ROW_FINAL)) > $(RUN_ROW_SELFTEST)/missing.log 2>&1
+	@grep -q "clock.txt is missing" $(RUN_ROW_SELFTEST)/missing.log
+	@echo "run row with the clock summary cut in its first line, which must fail"
+	@head -c 60 $(RUN_ROW_SELFTEST)/clock_whole.txt > $(RUN_ROW_SELFTEST)/clock.txt
+	@! $(call run_row,selftest,cut,$(RUN_ROW_SELFTEST),$(RUN_ROW_FINAL)) > $(RUN_ROW_SELFTEST)/cut.log 2>&1
+	@grep -q "clock.txt ends in the middle of a line" $(RUN_ROW_SELFTEST)/cut.log
+	@echo "run row with the first line of the clock summary only, which must fail"
+	@head -n 1 $(RUN_ROW_SELFTEST)/clock_whole.txt > $(RUN_ROW_SELFTEST)/clock.txt
+	@! $(call run_row,selftest,first_line,$(RUN_ROW_SELFTEST),$(RUN_ROW_FINAL)) > $(RUN_ROW_SELFTEST)/first_line.log 2>&1
+	@grep -q "clock.txt has no line of func_fast core_clk" $(RUN_ROW_SELFTEST)/first_line.log
+	@echo "run row with a final view newer than the measurements, which must fail"
+	@cp $(RUN_ROW_SELFTEST)/clock_whole.txt $(RUN_ROW_SELFTEST)/clock.txt
+	@touch $(RUN_ROW_SELFTEST)/newer_view
+	@! $(call run_row,selftest,stale,$(RUN_ROW_SELFTEST),$(RUN_ROW_FINAL) $(RUN_ROW_SELFTEST)/newer_view) > $(RUN_ROW_SELFTEST)/stale.log 2>&1
+	@grep -q "is older than .*newer_view" $(RUN_ROW_SELFTEST)/stale.log
+	@echo "run-row self-test: every bad input failed"

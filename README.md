@@ -118,6 +118,7 @@ writes.
 | `make handoff` | the views for chip integration in build/handoff/ (doc/integration.rst) |
 | `make clock-plan-tables` | the SRAM arrival tables of the clock plan, from flat timing |
 | `make pin-table` | the top's pin table for the integration notes, from the routed DEF |
+| `make -s run-row RUN=name NOTES="text"` | one row of the run table runs/runs.csv for the layouts in build/, read from the outputs of `make measure` (flat timing, clock skew and worst SRAM clock offset, hold buffers, utilization). New rows of the table are made this way. |
 
 | folder | contents |
 |---|---|
