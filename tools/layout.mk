@@ -38,7 +38,7 @@ route_figures = sed -n -e 's/.*GRT-9010\] \([0-9]*\) gcell edges exceed the adju
 # $(1) level, $(2) stage, $(3) stage before, $(4) inputs of the first stage
 define layout_stage
 build/$(1)/layout/$(2).odb: flow/stage.tcl flow/$(1)/settings.tcl flow/$(1)/$(2).tcl $(4) \
-    $(if $(3),build/$(1)/layout/$(3).odb) $(if $(filter place,$(2)),flow/place_report.tcl $(wildcard flow/$(1)/bands.tcl flow/$(1)/trunks.tcl flow/bands_common.tcl) $(SDC_FILES))
+    $(if $(3),build/$(1)/layout/$(3).odb) $(if $(filter place,$(2)),flow/place_report.tcl flow/spares.tcl $(wildcard flow/$(1)/bands.tcl flow/$(1)/trunks.tcl flow/bands_common.tcl) $(SDC_FILES))
 	@mkdir -p build/$(1)/layout
 	@echo "layout $(1) $(2)"
 	@/usr/bin/time -f "layout $(1) $(2): %e s, %M kB" -a -o build/$(1)/layout/times.txt \
