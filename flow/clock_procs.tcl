@@ -336,12 +336,14 @@ proc root_chain_group {block name box} {
 # the buffer's measured delay and a wire estimate added, comes nearest its
 # target, where that is nearer than the tap it has by more than 20 ps. Taps
 # farther than reach (um) are not taken, nor the nets of the region roots and
-# chains, whose loads would move the bands' means, nor a net behind a clock
-# gate, which would stop the SRAM's clock with the gate. Where no tap comes
+# chains, whose loads would move the bands' means, unless sram_tap_chain_nets
+# allows the chain stages and heads, nor a net behind a clock gate, which
+# would stop the SRAM's clock with the gate. Where no tap comes
 # nearer, the buffer takes the master of sram_clock_buffer and
 # sram_clock_slower that comes nearest. Each buffer's best tap and master
 # so far are kept, and a buffer that came out worse goes back to them: after
-# the first return it only changes master, after the second it stays. Whoever moves the tree's arrivals otherwise must clear that memory
+# the first return it only changes master, after the second it stays.
+# Whoever moves the tree's arrivals otherwise must clear that memory
 # (forget_sram_taps). The targets are given by clock port. Each plan entry is
 # {buffer arrival target net guess master}, with net and master empty where
 # they stay.
@@ -349,19 +351,39 @@ set ::sram_tap_best {}
 set ::sram_tap_reverted {}
 
 proc sram_tap_plan {block targets tolerance wire_cost reach} {
-  global sram_clock_buffer sram_clock_slower
+  global sram_clock_buffer sram_clock_slower sram_tap_weak_drivers sram_tap_chain_nets
   set masters [concat $sram_clock_buffer $sram_clock_slower]
   set dbu [$block getDbUnitsPerMicron]
   set drivers {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match clkbuf* $name]} {
+    set chain [expr {$sram_tap_chain_nets && ([string match clock_*_delay_*_buffer $name] || [string match clock_*_head $name])}]
+    if {![string match clkbuf* $name] && !$chain} {
       continue
     }
     set output [$inst findITerm X]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || [string match clock_* [[$output getNet] getName]]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || ([string match clock_* [[$output getNet] getName]] && !$chain)
         || [behind_clock_gate $output]} {
       continue
+    }
+
+    # A weak driver only on a leaf: above further clock buffers or gates it
+    # would carry the SRAM buffer's load down to every register below. At the
+    # top a tap on a buf_1 net above a branch put its registers up to 0.3 ns
+    # after the mean.
+    if {[[$inst getMaster] getName] in $sram_tap_weak_drivers} {
+      set leaf 1
+      foreach load [[$output getNet] getITerms] {
+        set load_name [[$load getInst] getName]
+        if {[$load isInputSignal] && [$load getInst] ne $inst && ([string match clkbuf* $load_name]
+            || [string match clock_* $load_name] || [[$load getInst] findITerm GCLK] ne "NULL")} {
+          set leaf 0
+          break
+        }
+      }
+      if {!$leaf} {
+        continue
+      }
     }
     lappend drivers [list [clock_port [$inst findITerm A]] [$output getNet] \
       [get_property [get_pins $name/X] arrival_max_rise] {*}[$inst getLocation]]
@@ -609,7 +631,7 @@ proc gate_delay_of {cell} {
 }
 
 proc insert_gate_delay {block gate master} {
-  set name clock_gate_delay_[string map {. _ / _ [ _ ] _} [$gate getName]]
+  set name clock_gate_delay_[string map {\\ {} . _ / _ [ _ ] _} [$gate getName]]
   set clock_pin [$gate findITerm CLK]
   set tap [$clock_pin getNet]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]

@@ -42,6 +42,10 @@ if {[info exists partition_master]} {
   # comes down the corridor. One tree over all of them placed its upper
   # levels by the middle of the bands and ran band A's clock through the
   # corridor twice, 0.28 ns late.
+  # The front end gets a root of its own below the clock pin, so that a chain
+  # can hold it back to the bands, whose clock comes the long way down the
+  # corridor. Its tree's latency moved by 0.27 ns when the spare cells came
+  # in, against 0.06 and 0.14 ns for bands A and B.
   set port_net [[$block findBTerm core_clk] getNet]
   set regions {}
   set front_bottom 0.0
@@ -50,11 +54,34 @@ if {[info exists partition_master]} {
     set front_bottom [expr {max($front_bottom, [lindex $box 3])}]
     lappend regions $name $box [list $clock_region_root_x [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]]
   }
+  set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  lassign $die_area die_x0 die_y0 die_x1 die_y1
+  set front_box [list $die_x0 $front_bottom $die_x1 $die_y1]
+  lappend regions front_end $front_box [list [expr {[$port_box xCenter] / double($dbu)}] [expr {$die_y1 - $front_root_depth}]]
   set region_roots [make_clock_regions $block $port_net $regions $clock_region_buffer]
   set_dont_touch [get_cells {clock_*_root clock_*_head}]
   clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 
   set_dont_touch [get_nets {clock_*_entry}]
+
+  # Chains: every region to the latest region's mean
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  source $::env(FLOW_DIR)/clocked.tcl
+  detailed_placement
+  estimate_parasitics -placement
+  # The boxes stay with the database for the routed ECO stage
+  set chain_groups {}
+  foreach {name box place} $regions {
+    lappend chain_groups {*}[root_chain_group $block $name $box]
+    odb::dbStringProperty_create $block clock_region_$name $box
+  }
+  unset_dont_touch [get_cells {clock_*_head}]
+  unset_dont_touch [get_nets {clock_*_entry}]
+  balance_clock_groups $block core_clk $chain_groups latest $clock_chain_step $clock_chain_buffer $clock_chain_limit \
+    {detailed_placement; estimate_parasitics -placement}
+  set_dont_touch [get_cells -quiet {clock_*_root clock_*_head clock_*_delay_*}]
+  set_dont_touch [get_nets -quiet {clock_*_entry clock_*_delay_*}]
 }
 
 # Constraints again, now that the port budgets can find the mean arrival
@@ -184,6 +211,28 @@ if {[info exists keep_port_buffers] && $keep_port_buffers} {
     }
   }
   puts "port buffers kept: $kept"
+}
+
+# Delay behind reset ports
+# The flow times the functional mode alone, where a reset port has no hold
+# check. Shift mode gives the port no least input delay and checks removal
+# at the synchronizer, which the port buffer alone missed by 0.022 ns at the
+# fast corner.
+if {[info exists reset_delay_ports]} {
+  foreach port $reset_delay_ports {
+    set port_net [[$block findBTerm $port] getNet]
+    set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+    set loads {}
+    foreach iterm [[[$port_buffer findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set delay [insert_buffer -buffer_cell $reset_delay_cell -load_pins $loads \
+      -buffer_name ${port}_delay -net_name ${port}_delay]
+    set_dont_touch $delay
+    puts "reset delay: [get_full_name $delay] behind [$port_buffer getName]"
+  }
 }
 
 # Timing repair on the built tree

@@ -21,6 +21,8 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
 }
 if {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne ""} {
   set eco_rounds $::env(ECO_ROUNDS)
+} elseif {[info exists eco_round_limit]} {
+  set eco_rounds $eco_round_limit
 } else {
   set eco_rounds 6
 }

@@ -243,12 +243,15 @@ proc enable_source {net} {
   return ""
 }
 set plain 0
+set spare_flops 0
 set scan_flops 0
 set loose_enables 0
 set twins [dict values $scan_twins]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[dict exists $scan_twins $master_name]} {
+  if {[dict exists $scan_twins $master_name] && [string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[dict exists $scan_twins $master_name]} {
     incr plain
   } elseif {$master_name in $twins} {
     incr scan_flops
@@ -258,7 +261,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "scan: $scan_flops scan flops, $plain plain flops"
+puts "scan: $scan_flops scan flops, $plain plain flops, $spare_flops spare flops outside scan"
 if {$plain} {
   fail "$plain flops have no scan twin swapped in"
 }

@@ -335,8 +335,10 @@ foreach delay {max min} title {"Setup (max) paths across a partition boundary" "
 }
 close $report
 
-# Worst crossing path of each kind in full, beside the report
+# Worst path of each kind in full, then the worst crossing path of each kind
 sta::redirect_file_begin $out_dir/$run.paths
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
 foreach delay {max min} {
   set ranked [lsort -real -index 1 [lmap {key entry} [dict get $crossing $delay] {list $key {*}$entry}]]
   if {![llength $ranked]} {

@@ -120,3 +120,53 @@ check-ir-sum-selftest: scripts/ir_sum.py
 	! $(PG_CHECK_PYTHON) scripts/ir_sum.py --partition $(IR_SUM_SELFTEST)/part.json --top $(IR_SUM_SELFTEST)/top_high.json
 	! $(PG_CHECK_PYTHON) scripts/ir_sum.py --partition $(IR_SUM_SELFTEST)/part.json --top $(IR_SUM_SELFTEST)/top_failed.json
 	@echo "check-ir-sum-selftest: the sum over 3% and the failed run were refused"
+
+# Spare clusters of each routed level: reach, ties, open outputs, counts
+SPARE_CHECK_DIR := build/measure/spares
+SPARE_CHECK_TOOL ?= openroad
+spare_check = LEVEL=$(1) DEF=$(2) REPORT=$(3) FLOW_DIR=flow PARTITION_VIEWS=build/render_part/views \
+  $(SPARE_CHECK_TOOL) -no_splash -exit scripts/check_spares.tcl
+
+.PHONY: $(addprefix check-spares-,$(PG_CHECK_LEVELS)) check-spares-selftest
+define spare_check_rule
+check-spares-$(1): build/$(1)/final/$(1).def scripts/check_spares.tcl
+	@mkdir -p $(SPARE_CHECK_DIR)
+	$$(call spare_check,$(1),$$<,$(SPARE_CHECK_DIR)/$(1).rpt) > $(SPARE_CHECK_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(SPARE_CHECK_DIR)/$(1).log; exit 1; }
+	@cat $(SPARE_CHECK_DIR)/$(1).rpt
+endef
+$(foreach level,$(PG_CHECK_LEVELS),$(eval $(call spare_check_rule,$(level))))
+
+# The check must fail on a partition whose drain band spares are renamed out
+# of the spare set, and on one spare input taken off its tie net.
+check-spares-selftest: build/render_part/final/render_part.def scripts/check_spares.tcl
+	@mkdir -p $(SPARE_CHECK_DIR)/selftest
+	awk 'NR == FNR { if ($$1 == "-" && $$2 ~ /^spare_/ && $$0 ~ /FIXED \( [0-9]+ [0-9]+ \)/) { \
+	    match($$0, /FIXED \( [0-9]+ [0-9]+ \)/); split(substr($$0, RSTART, RLENGTH), place, " "); \
+	    if (place[4] < 110000) { split($$2, part, "_"); drain["spare_" part[2] "_"] = 1 } } next } \
+	  { for (cluster in drain) gsub(cluster, "extra" substr(cluster, 6)); print }' $< $< \
+	  > $(SPARE_CHECK_DIR)/selftest/no_drain_spares.def
+	! $(call spare_check,render_part,$(SPARE_CHECK_DIR)/selftest/no_drain_spares.def,$(SPARE_CHECK_DIR)/selftest/no_drain_spares.rpt) \
+	  > $(SPARE_CHECK_DIR)/selftest/no_drain_spares.log 2>&1
+	grep -q "^FAIL rows 3.78 to .* hold no whole spare cluster" $(SPARE_CHECK_DIR)/selftest/no_drain_spares.rpt
+	sed 's/ ( spare_05_nand2_1_0 A )//' $< > $(SPARE_CHECK_DIR)/selftest/floating_input.def
+	! $(call spare_check,render_part,$(SPARE_CHECK_DIR)/selftest/floating_input.def,$(SPARE_CHECK_DIR)/selftest/floating_input.rpt) \
+	  > $(SPARE_CHECK_DIR)/selftest/floating_input.log 2>&1
+	grep -q "^FAIL spare_05_nand2_1_0/A is not connected" $(SPARE_CHECK_DIR)/selftest/floating_input.rpt
+	@echo "check-spares-selftest: the band without spares and the floating input failed"
+
+# Pictures of the spare clusters over each routed level
+SPARE_MAP_LEFS_render_part := $(PG_KIT_LEF_DIR)/sg13g2_stdcell.lef $(PG_SRAM_LEF_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+SPARE_MAP_LEFS_paola_lwr := $(PG_KIT_LEF_DIR)/sg13g2_stdcell.lef $(PG_KIT_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  build/render_part/views/render_part.lef
+SPARE_MAP_STEP_render_part := 2.0
+SPARE_MAP_STEP_paola_lwr := 4.0
+.PHONY: spare-maps
+spare-maps: $(foreach level,$(PG_CHECK_LEVELS),build/measure/spares/$(level)_spares.png)
+define spare_map_rule
+build/measure/spares/$(1)_spares.png: build/$(1)/final/$(1).def scripts/spare_map.py
+	@mkdir -p build/measure/spares
+	$(PG_CHECK_PYTHON) scripts/spare_map.py --def $$< $(addprefix --lef ,$(SPARE_MAP_LEFS_$(1))) \
+	  --um-per-pixel $(SPARE_MAP_STEP_$(1)) --png $$@
+endef
+$(foreach level,$(PG_CHECK_LEVELS),$(eval $(call spare_map_rule,$(level))))

@@ -47,7 +47,7 @@ make_clock_regions $block $port_net [list \
 set_dont_touch [get_cells {clock_*_band_root clock_*_band_head}]
 
 # The trees for the top's own sinks
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -buf_list $cts_buffers
 
 # Trunk: root below the port, branches between partition pairs, leaves at the pins
 set trunk_net [clock_net $block partition_clock_trunk]

@@ -42,6 +42,9 @@ foreach inst [$block getInsts] {
   puts "[$inst getName]: $registers read-data registers in its strip"
 }
 
+# Spare clusters, fixed before the cells are spread
+source $::env(FLOW_DIR)/spares.tcl
+
 # Global placement
 global_placement -timing_driven -density $place_density
 

@@ -100,11 +100,33 @@ set sync_first_stage *stage1*
 set place_density 0.65
 set read_strip_height 15.12
 
+# Spare cells
+# Each cluster holds the gates and flops of the fixes this design takes, at the
+# drive strengths that synthesis and repair use here. A cluster is aimed 25 um
+# inside the reach, which a spot found away from its grid point may take.
+set spare_prefix spare_
+set spare_mix {
+  sg13g2_inv_1 2 sg13g2_inv_4 1 sg13g2_buf_2 1 sg13g2_buf_8 1
+  sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1
+  sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_dfrbpq_1 2
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_reach 250.0
+set spare_reach_allowance 25.0
+# Clusters stay out of the read-data strips
+set spare_regions avoid
+set spare_clear_west_of_macros 0
+
 # Clock tree
 # SRAM clock pins join the tree 0.40 ns ahead of the register mean, through
 # a buffer of their own.
 set cts_cluster_size 8
 set cts_max_skew 0.3
+# No buf_1 or buf_2 in the tree. The builder put 76 of them in it, and with
+# the routed wires and an SRAM clock buffer added, a buf_1 on a branch took
+# 0.37 ns and left the registers below it up to 0.29 ns after the mean.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set early_clock_masters [list $buffer_master]
 set early_clock_pins {A_CLK}
 set sram_clock_lead 0.40
@@ -118,16 +140,27 @@ set sram_clock_eco_tolerance 0.10
 # Port buffers are dont_touch from the clock tree on (flow/cts.tcl). The
 # partition's survived its repairs, and its signed-off layout is kept.
 set keep_port_buffers 1
+# Rounds of the routed ECO stage. A chain change resets the SRAM taps, which
+# then take a round or two more to settle.
+set eco_round_limit 8
+set reset_delay_ports {core_rst_n}
+set reset_delay_cell sg13g2_dlygate4sd3_1
 # A clock gate whose registers' mean lies more than this (ns) from the
 # target gets a delay cell ahead of it on the routed layout
 set gate_delay_tolerance 0.15
 set gate_delay_masters {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set sram_clock_buffer_delay 0.15
 set sram_clock_wire_cost 0.0005
+# Drivers that may take an SRAM clock buffer on a leaf net alone
+set sram_tap_weak_drivers {sg13g2_buf_1 sg13g2_buf_2}
+# The top's SRAMs stand at the far ends of the bands, where every tree net
+# arrives late: their buffers may also take a band's chain stage or head,
+# whose loads the chain plan then balances again.
+set sram_tap_chain_nets 1
 # On the routed layout an SRAM clock buffer may move to a tap this far away
-# (um). The playback buffers stand up to 800 um from the south band's upper
-# tree levels.
-set sram_clock_reach 1000.0
+# (um). The outer playback buffers stand about 1,400 um from the south band's
+# chain, below the middle channel.
+set sram_clock_reach 1500.0
 # Sign-off read the partition's functional hold 0.04 ns better than the flow
 # with a margin of 0.1 ns (0.137 ns at the fast corner), so 0.05 ns is kept.
 set hold_margin 0.05

@@ -26,6 +26,9 @@ foreach tie {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
 # Bank and drain logic in their bands
 source $::env(FLOW_DIR)/render_part/bands.tcl
 
+# Spare clusters, fixed before the cells are spread
+source $::env(FLOW_DIR)/spares.tcl
+
 # Global placement
 # The scan enable and the reset get their trees after it, band by band.
 foreach port $band_trunk_ports {

@@ -86,6 +86,26 @@ set drain_owners {u_drain.drain_data u_drain.drain_valid u_drain.u_drain_gate}
 set band_trunk_ports {scan_en core_rst_n}
 set trunk_buffer sg13g2_buf_16
 
+# Spare cells
+# Each cluster holds the gates and flops of the fixes this design takes, at the
+# drive strengths that synthesis and repair use here. A cluster is aimed 25 um
+# inside the reach, which a spot found away from its grid point may take.
+set spare_prefix spare_
+set spare_mix {
+  sg13g2_inv_1 2 sg13g2_inv_4 1 sg13g2_buf_2 1 sg13g2_buf_8 1
+  sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1
+  sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_dfrbpq_1 2
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_reach 250.0
+set spare_reach_allowance 25.0
+# Clusters inside a band join its group, and stay east of the corridor's
+# x-span from the drain band up to the front end, where the corridor's nets
+# run and turn
+set spare_regions join
+set spare_clear_west_of_macros 1
+
 # Clock tree
 # SRAM clock pins join the tree 0.40 ns ahead of the register mean, through
 # a buffer of their own.
@@ -95,6 +115,10 @@ set cts_cluster_size 8
 set clock_regions {band_a band_b drain_band}
 set clock_region_root_x 40.0
 set clock_region_buffer sg13g2_buf_16
+set front_root_depth 12.0
+set clock_chain_buffer sg13g2_buf_4
+set clock_chain_step 0.13
+set clock_chain_limit 8
 set cts_max_skew 0.3
 set early_clock_masters [list $bank_master]
 set early_clock_pins {A_CLK B_CLK}
@@ -108,6 +132,9 @@ set sram_clock_tolerance 0.05
 set sram_clock_eco_tolerance 0.10
 set sram_clock_buffer_delay 0.15
 set sram_clock_wire_cost 0.0005
+# Drivers that may take an SRAM clock buffer on a leaf net alone
+set sram_tap_weak_drivers {sg13g2_buf_1 sg13g2_buf_2}
+set sram_tap_chain_nets 0
 # On the routed layout an SRAM clock buffer may move to a tap this far away (um)
 set sram_clock_reach 400.0
 # Sign-off read the partition's functional hold 0.04 ns better than the flow
