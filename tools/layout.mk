@@ -7,6 +7,9 @@
 LAYOUT_TOOL ?= laypnr
 LAYOUT_THREADS ?= 8
 PICTURE_TOOL ?= openroad
+# The open tool's antenna check stands in for the router's in the ECO stage,
+# which passed a violation that the sign-off command found.
+ANTENNA_CHECKER ?= openroad
 LAYOUT_STAGES := floorplan macros pins scan grid place stitch cts route eco finish
 LAYOUT_LEVELS := render_part paola_lwr
 
@@ -26,7 +29,7 @@ LAYOUT_INPUTS_paola_lwr := $(VIEW_FILES)
 PARTITION_GDS := build/render_part/final/render_part.gds
 
 layout_run = LEVEL=$(1) STAGE=$(2) OUT_DIR=build/$(1)/layout FINAL_DIR=build/$(1)/final PREVIOUS=$(3) \
-  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) FLOW_DIR=flow PARTITION_VIEWS=$(PARTITION_VIEWS) \
+  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) FLOW_DIR=flow PARTITION_VIEWS=$(PARTITION_VIEWS) ANTENNA_CHECKER=$(ANTENNA_CHECKER) \
   $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log build/$(1)/layout/$(2).log flow/stage.tcl \
   > build/$(1)/layout/$(2).out 2>&1 || { tail -20 build/$(1)/layout/$(2).out; exit 1; }
 
@@ -59,7 +62,7 @@ $(eval $(call layout_stage,render_part,place,grid))
 $(eval $(call layout_stage,render_part,stitch,place,flow/stitch.tcl flow/clock_procs.tcl))
 $(eval $(call layout_stage,render_part,cts,stitch,flow/cts.tcl flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl))
 $(eval $(call layout_stage,render_part,route,cts,flow/route.tcl flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl))
-$(eval $(call layout_stage,render_part,eco,route,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/eco.tcl flow/render_part/clock_eco.tcl))
+$(eval $(call layout_stage,render_part,eco,route,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/eco.tcl flow/antenna_check.tcl flow/render_part/clock_eco.tcl))
 $(eval $(call layout_stage,render_part,finish,eco,flow/finish.tcl flow/clocked.tcl))
 $(eval $(call layout_stage,paola_lwr,floorplan,,$(NETLIST_paola_lwr) $(LAYOUT_INPUTS_paola_lwr)))
 $(eval $(call layout_stage,paola_lwr,macros,floorplan))
@@ -70,7 +73,7 @@ $(eval $(call layout_stage,paola_lwr,place,grid))
 $(eval $(call layout_stage,paola_lwr,stitch,place,flow/stitch.tcl flow/clock_procs.tcl))
 $(eval $(call layout_stage,paola_lwr,cts,stitch,flow/cts.tcl flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/paola_lwr/partition_clock.tcl))
 $(eval $(call layout_stage,paola_lwr,route,cts,flow/route.tcl flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl))
-$(eval $(call layout_stage,paola_lwr,eco,route,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/eco.tcl flow/paola_lwr/clock_eco.tcl))
+$(eval $(call layout_stage,paola_lwr,eco,route,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/eco.tcl flow/antenna_check.tcl flow/paola_lwr/clock_eco.tcl))
 $(eval $(call layout_stage,paola_lwr,finish,eco,flow/finish.tcl flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl $(PARTITION_GDS)))
 
 .PHONY: place-render_part place-paola_lwr
