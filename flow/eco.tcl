@@ -178,6 +178,78 @@ proc eco_figure_lines {figures suffix} {
 # all others locked, destroy the wires of the changed nets, route them again,
 # extract. Returns {added resized moved removed nets destroyed}, or {} if the
 # repair changed no cell.
+# Antennas of the routed nets
+# The router's own antenna check passed the top's routed layout while the
+# sign-off command's, with the open tool's rule for a block pin whose gate
+# area lies on a higher layer, read a tile word into a partition at a ratio
+# of 203 against 200 on Metal4. The open tool therefore checks the routed
+# DEF here, and each pin that it finds gets a diode beside it, placed with
+# every other cell locked, before its net is routed again.
+proc eco_antenna_repair {} {
+  global block report_dir antenna_diode out_dir
+  set def $out_dir/eco_antenna.def
+  set report $report_dir/eco_antenna.rpt
+  write_def $def
+  file delete $report
+  exec env LEVEL=$::env(LEVEL) DEF=$def REPORT=$report FLOW_DIR=$::env(FLOW_DIR) PARTITION_VIEWS=$::env(PARTITION_VIEWS) \
+    $::env(ANTENNA_CHECKER) -no_splash -exit $::env(FLOW_DIR)/antenna_check.tcl > $report_dir/eco_antenna.log 2>@1
+  if {![file exists $report]} {
+    error "eco: the antenna check wrote no report, see $report_dir/eco_antenna.log"
+  }
+  set violations [dict create]
+  set channel [open $report]
+  set net ""
+  set pin ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *(VIOLATED)* $line] && $net ne "" && $pin ne ""} {
+      dict set violations $pin $net
+    }
+  }
+  close $channel
+  puts "eco: [dict size $violations] antenna violations by the open tool's check"
+  if {![dict size $violations]} {
+    return 0
+  }
+
+  global_route -start_incremental
+  set diodes {}
+  dict for {pin net_name} $violations {
+    set slash [string last / $pin]
+    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_diode] eco_antenna_[incr ::eco_antenna_count]]
+    lappend diodes $diode
+    [$diode findITerm A] connect [$block findNet $net_name]
+    $diode setLocation [$box xCenter] [$box yCenter]
+    $diode setPlacementStatus PLACED
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  dict for {pin net_name} $violations {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64
+  global_connect
+  puts "eco: a diode each at [join [dict keys $violations] {, }]"
+  return [dict size $violations]
+}
+
 proc eco_round {} {
   global block report_dir eco_hold_margin
 
@@ -361,9 +433,14 @@ while {[llength $failures] && $round < $eco_rounds} {
   lappend round_lines "round_$round added [lindex $counts 0] resized [lindex $counts 1] nets [lindex $counts 4] $figures"
   puts "eco: round $round: $after"
 }
+set diodes [eco_antenna_repair]
+if {$diodes} {
+  eco_extract
+  set after [eco_figures]
+}
 set markers [eco_markers]
 
-if {!$round} {
+if {!$round && !$diodes} {
   set lines [list "eco: changed nothing" "hold_margin_ns $eco_hold_margin"]
   if {[llength $failures]} {
     lappend lines "violations_left [join $failures {; }]"
@@ -380,7 +457,7 @@ set lines [list "eco: repaired, rounds $round" "hold_margin_ns $eco_hold_margin"
   "cells_before $cells_before" "cells_after [llength [$block getInsts]]" \
   "nets_rerouted $rerouted" "wires_destroyed $destroyed"]
 set lines [concat $lines [eco_figure_lines $before before] [eco_figure_lines $after after]]
-lappend lines "router_markers_after $markers"
+lappend lines "antenna_diodes $diodes" "router_markers_after $markers"
 if {[llength $failures]} {
   lappend lines "violations_left [join $failures {; }]"
 }

@@ -170,6 +170,9 @@ set hold_margin 0.05
 # by 0.1 ns once routed.
 set hold_margin_early -0.05
 
+# Diode for an antenna left by the routed ECO stage
+set antenna_diode sg13g2_antennanp
+
 # Partition clock trunk in the north band, 20 um above the partitions
 set partition_clock_pin core_clk
 set partition_trunk_offset 20.0

@@ -146,6 +146,9 @@ set hold_margin 0.05
 # by 0.1 ns once routed.
 set hold_margin_early -0.05
 
+# Diode for an antenna left by the routed ECO stage
+set antenna_diode sg13g2_antennanp
+
 # Partition inputs that scan shift holds with no least delay
 set shift_hold_inputs [dict create core_clk {core_rst_n tile_* drain_start cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 
