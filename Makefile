@@ -49,8 +49,10 @@ LAYOUT_CHECKS ?= constrained,exceptions,macros,grid,routing,slack
 $(addprefix layout-checks-,$(LEVELS)): layout-checks-%: layout
 	signoff run signoff/$*.toml --only $(LAYOUT_CHECKS) --out build/signoff/$*.layout
 
+# The command's cores are pinned, so that runs repeat.
+SIGNOFF_JOBS ?= 12
 $(addprefix signoff-,$(LEVELS)): signoff-%: layout
-	signoff run signoff/$*.toml --out build/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*
 
 signoff-paola_lwr: signoff-render_part
 
@@ -59,7 +61,7 @@ signoff-paola_lwr: signoff-render_part
 # The IR sum reads both whole runs, so it is made after them.
 signoff: layout $(addprefix equiv-final-,$(LEVELS)) netlist-sim measure \
     $(addprefix check-tm2-,$(LEVELS)) $(addprefix check-current-density-,$(LEVELS)) check-antenna-strict-paola_lwr \
-    signoff-render_part signoff-paola_lwr
+    $(addprefix check-spares-,$(LEVELS)) signoff-render_part signoff-paola_lwr
 	$(MAKE) check-ir-sum
 
 # Continuous integration: the README's test command
@@ -69,4 +71,5 @@ ci: synth equiv place-render_part place-paola_lwr \
     layout layout-checks-render_part layout-checks-paola_lwr $(addprefix equiv-final-,$(LEVELS)) \
     netlist-sim netlist-sim-selftest measure measure-selftest \
     $(addprefix check-tm2-,$(LEVELS)) check-tm2-selftest check-current-density-selftest check-antenna-strict-selftest \
-    lef-antenna-selftest pin-table-selftest check-ir-sum-selftest run-row-selftest
+    lef-antenna-selftest pin-table-selftest check-ir-sum-selftest run-row-selftest \
+    $(addprefix check-spares-,$(LEVELS)) check-spares-selftest
