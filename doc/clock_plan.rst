@@ -13,7 +13,7 @@ arrivals, all at the slow corner.
 Every figure in the measured column comes from ``make measure`` (flat
 timing of both levels with their extracted parasitics,
 ``scripts/flat_timing.tcl``) on the layout that ``make layout`` builds at
-commit ``a77790e``. Fast-corner figures are estimates, because the kit's
+commit ``025caec``, release 1.1. Fast-corner figures are estimates, because the kit's
 SRAM views for that corner are characterized at -55 C and the cells at
 -40 C.
 
@@ -34,42 +34,48 @@ builds its tree.
      - plan
      - measured
    * - partition pin to register mean
-     - 1.544 ns, as the partition's view states it
-     - 1.575 ns at each of the four
+     - 1.586 ns, as the partition's view states it
+     - 1.604 ns at each of the four
    * - arrival at the four partition pins
      - equal
-     - 0.676 to 0.689 ns (13 ps apart)
+     - 0.658 to 0.673 ns (15 ps apart)
    * - register mean, top
      - the partitions' mean
-     - 2.206 ns
+     - 2.190 ns
    * - register mean, partitions
      - 
-     - 2.250 to 2.264 ns
+     - 2.262 to 2.277 ns
    * - register mean, both levels
      - 
-     - 2.251 ns
+     - 2.260 ns
    * - insertion (latest sink)
      - at most 5.1 ns
-     - 2.386 ns
+     - 2.354 ns
    * - skew over all sinks
      - at most 0.7 ns
-     - 0.650 ns (fast corner 0.325 ns, an estimate)
+     - 0.603 ns (fast corner 0.297 ns, an estimate)
 
-The top's registers come out 0.05 ns before the partitions' because the top
-aims at the view's 1.544 ns, which reads 31 ps less than flat timing does,
+The top's registers come out 0.08 ns before the partitions' because the top
+aims at the view's 1.586 ns, which reads 18 ps less than flat timing does,
 and because its bands end the ECO stage within one chain step (0.13 ns) of
 their target.
 
 The trees
 ---------
 
-In the partition, the core clock enters at the pin on the west edge and
-splits at once into three regions, one for each band of registers and one
-for the drain band (``band_a``, ``band_b`` and ``drain_band``). Each region
-has a root buffer and a head buffer side by side, 40 um from the west edge
-at the region's mid-height, and the tree builder grows the region's tree
-below its head. Separate regions keep the far band from taking its clock
-through the corridor twice. Each bank has its own clock buffer beside its
+In the partition, the core clock enters at the pin on the north edge and
+splits at once into four regions: the front end, one for each band of
+registers and one for the drain band (``front_end``, ``band_a``,
+``band_b`` and ``drain_band``). Each region has a root buffer and a head
+buffer side by side, the front end's 12 um below the clock pin and the
+others 40 um from the west edge at the region's mid-height, and the tree
+builder grows the region's tree below its head. Separate regions keep the
+far band from taking its clock through the corridor twice. A chain of delay
+stages between each root and head brings every region to the latest
+region's mean without chains, once on the placement estimate and again on
+the extracted layout in the ECO stage. The front end, whose clock does not
+come down the corridor, ends with one stage, the other regions with none
+(``runs/spare_cells.rst``). Each bank has its own clock buffer beside its
 clock pins, fed from the tree net whose arrival lies nearest the register
 mean less 0.40 ns.
 
@@ -84,13 +90,16 @@ the middle channel. Each band has a chain of delay stages between its root
 and its head, with the band's tree below the head. The chain sets the
 band's register mean to the partitions' mean: the placement estimate
 chooses its length before routing, and the ECO stage sets it again on the
-extracted layout, where it ended at two stages in the north band and four
-in the south band. Each top SRAM has its own clock buffer, tapped as in the
-partition and, where no tap comes nearer, given the master whose delay
-brings it nearest. A clock gate whose registers lie more than 0.15 ns from
-the target gets a delay cell ahead of its clock pin in the same stage: the
-register file's access gate has one (``sg13g2_dlygate4sd2_1``), which took
-its 30 registers from 0.5 ns early to within the band
+extracted layout, where it ended at two stages in each band. The top's
+tree is built from buf_4, buf_8 and buf_16 alone. Each top SRAM has its own
+clock buffer, tapped as in the partition and, where no tap comes nearer,
+given the master whose delay brings it nearest. The outer playback buffers
+stand at the far ends of the south band, where every tree net arrives late,
+so the top's SRAM buffers may also take a chain stage as their tap:
+``u_playback.g_buffer[3]`` takes the south band's second stage through a
+``sg13g2_dlygate4sd3_1``. A clock gate whose registers lie more than 0.15 ns
+from the target gets a delay cell ahead of its clock pin in the same stage:
+the register file's read gate has one (``sg13g2_dlygate4sd2_1``)
 (``runs/clock_skew.rst``).
 
 The tile-read registers of the top, which launch each tile word into a
@@ -98,9 +107,9 @@ partition, sit in the north band's tree. The plan had hung them on the same
 branch as their partition's pin, so that on-chip variation would act only
 below the branch point. The trunk to the partition pins is a tree of its
 own, so variation acts on the whole path from the root. Flat timing meets
-hold on those paths with 0.284 ns at the fast corner (run ``func_fast``,
-line ``tile words hold``: ``u_tile_writer.g_buffer[0].u_ram.read_data[11]``
-to ``u_part0/word_data[11]``), an estimate, and with 0.872 ns at the slow
+hold on those paths with 0.286 ns at the fast corner (run ``func_fast``,
+line ``tile words hold``: ``u_tile_writer.g_buffer[0].u_ram.read_data[42]``
+to ``u_part0/word_data[42]``), an estimate, and with 0.828 ns at the slow
 corner.
 
 SRAM clock arrivals
@@ -166,9 +175,9 @@ tables (DIN -1.10 to -0.31 ns, address -1.27 to -0.07 ns), and the enables
 need at most 0.97 ns, so the early edge from input setup is taken from flat
 timing rather than from the Liberty. Flat timing meets setup at every
 endpoint with at least 0.579 ns (run ``func_slow`` of ``make flat-timing``,
-layout of ``a77790e``), where the latest SRAM offset is -0.091 ns. An SRAM clock that moves earlier loses the same amount of setup
-slack on its inputs, so every SRAM clock may move to -0.67 ns before any
-input fails.
+layout of ``a77790e``), where the latest SRAM offset is -0.091 ns. An SRAM
+clock that moves earlier loses the same amount of setup slack on its inputs,
+so every SRAM clock may move to -0.67 ns before any input fails.
 
 The skew of 0.7 ns counts the SRAM clock pins, and the latest sink is a
 register. We take the latest register 0.15 ns after the mean, which is how
@@ -179,8 +188,18 @@ the skew past its limit.
 
 ``make measure-clock`` judges every SRAM clock pin of both levels, 40 in all,
 against the window at the slow corner. A pin outside it fails the check with
-one line that names the pin, its offset and the edge. The measured offsets
-on the layout of ``a77790e`` are:
+one line that names the pin, its offset and the edge. On the layout of
+release 1.0 (``a77790e``) two playback buffers lay after the late edge:
+
+.. code-block:: text
+
+   clock measurement: FAIL SRAM clock pin u_playback.g_buffer[0].u_ram.u_macro/A_CLK at -0.155 ns, after the late edge of -0.30 ns
+   clock measurement: FAIL SRAM clock pin u_playback.g_buffer[3].u_ram.u_macro/A_CLK at -0.091 ns, after the late edge of -0.30 ns
+
+No tap within reach of the ECO stage arrived earlier, because every tree net
+at the far ends of the south band comes late. The top's SRAM buffers may
+now take a band's chain stage as their tap, and on the layout of release
+1.1 every SRAM clock lies inside the window:
 
 .. list-table::
    :header-rows: 1
@@ -191,32 +210,19 @@ on the layout of ``a77790e`` are:
      - measured earliest, latest
    * - banks (32 pins)
      - -0.40 ns
-     - -0.421 ns
-     - -0.469, -0.372 ns
+     - -0.420 ns
+     - -0.446, -0.382 ns
    * - top SRAMs (8 pins)
      - -0.40 ns
-     - -0.355 ns
-     - -0.516, -0.091 ns
+     - -0.430 ns
+     - -0.509, -0.386 ns
 
-Every bank lies inside the window, and so do six of the eight top SRAMs, all
-within 0.12 ns of the aim. Two playback buffers lie after the late edge, so
-``make measure-clock`` fails on this layout:
-
-.. code-block:: text
-
-   clock measurement: FAIL SRAM clock pin u_playback.g_buffer[0].u_ram.u_macro/A_CLK at -0.155 ns, after the late edge of -0.30 ns
-   clock measurement: FAIL SRAM clock pin u_playback.g_buffer[3].u_ram.u_macro/A_CLK at -0.091 ns, after the late edge of -0.30 ns
-
-They came out of routing late, the ECO stage's extra chain stage in the
-south band added 0.13 ns, and no tap within reach that the stage may take
-promised an earlier arrival (run record "Clock skew across both levels",
-section "What is left"). Flat timing still meets hold at their inputs, as at
-every endpoint, so they miss the allowance of one delay cell per input
-rather than a timing check. The offset farthest from the aim is also written
-to the summary line of ``make measure-clock`` (``sram_offset_worst``) at both
-corners, -0.091 ns at the slow corner and -0.054 ns at the fast corner on
-this layout. The arrival at every SRAM clock pin, at both corners, is listed
-in the table below.
+The latest register lies 0.094 ns after the mean on this layout, inside the
+0.15 ns that the early edge allows. The offset farthest from the aim is also
+written to the summary line of ``make measure-clock``
+(``sram_offset_worst``) at both corners, -0.509 ns at the slow corner and
+-0.163 ns at the fast corner on this layout. The arrival at every SRAM clock
+pin, at both corners, is listed in the table below.
 
 .. include:: clock_plan_srams.rst
 
@@ -238,8 +244,8 @@ launching register's clock-to-output is that of ``sg13g2_dfrbpq_1`` at its
 lightest load (0.24 ns slow, 0.11 ns fast), and the scan flops are slower,
 which only helps. At the fast corner the offsets
 shrink with the other delays, and the aim comes out at about -0.17 ns (mean
-of all SRAM pins -0.172 ns, ``make measure-clock`` on the layout of
-``a77790e``).
+of all SRAM pins -0.187 ns, ``make measure-clock`` on the layout of
+release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -266,9 +272,9 @@ slow and 0.24 ns fast) covers every row even with no wire at all, so we
 allow one cell for each SRAM data and address input. For the 1,344 such
 inputs of both levels (64 data and 8 address bits at each top SRAM, 32 data
 and twice 8 address bits at each bank) that is about 21,900 um2, or 1.0% of
-the cell area. The measured hold buffers take 1.84% of the cell area of both
-levels (41,706 um2 of 2,264,850 um2, the partition counted four times)
-against the 2% target (``make measure-hold-area``), so a second cell on
+the cell area. The measured hold buffers take 1.91% of the cell area of both
+levels on the layout of release 1.1 (43,791 um2 of 2,297,136 um2, the
+partition counted four times, spares included) against the 2% target (``make measure-hold-area``), so a second cell on
 every input would not fit. That is why the window's late edge lies where
 one cell stops covering a data input, at an offset of -0.30 ns.
 
@@ -292,8 +298,8 @@ levels, which is why one latency must hold for all four partitions.
      - 3.0 ns
 
 The subsystem's ports are budgeted in the same way against its own register
-mean, which the chip sees as the block's clock latency (2.251 ns at the
-slow corner, 0.990 ns at the fast corner).
+mean, which the chip sees as the block's clock latency (2.260 ns at the
+slow corner, 0.979 ns at the fast corner).
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +327,7 @@ slow corner, 0.990 ns at the fast corner).
      - a quarter of the period each way
 
 Flat timing meets every budget across both levels in both modes at both
-corners. The worst setup slack is 0.579 ns (1.130 ns on paths across a
+corners. The worst setup slack is 0.565 ns (1.050 ns on paths across a
 partition boundary) in functional mode at the slow corner, and the worst
-hold slack 0.079 ns in functional mode and 0.038 ns in shift mode at the
+hold slack 0.077 ns in functional mode and 0.049 ns in shift mode at the
 fast corner.

@@ -4,8 +4,8 @@ PAOLA-LWR design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who reported only faults that they could show
 with a failing case. A second reading of the plan later added three cases
-(R2-1 to R2-3), and a reading of the first full layout added seven (F-1 to
-F-7). The table keeps each finding with the fix and the test or run
+(R2-1 to R2-3), a reading of the first full layout added seven (F-1 to
+F-7), and a reading of release 1.0 three more (F-8 to F-10). The table keeps each finding with the fix and the test or run
 that covers it. Bench runs are named by their ``+test`` plusarg
 (``tb/paola_tb.sv``).
 
@@ -229,3 +229,36 @@ that covers it. Bench runs are named by their ``+test`` plusarg
        ``u_part0/word_data[11]``) meets hold by 0.284 ns, an estimate since
        the fast corner's SRAM view is at -55 C. The clock plan in
        ``doc/clock_plan.rst`` gives the arithmetic.
+   * - F-8
+     - The clock plan puts every SRAM clock 0.40 ns before the register mean,
+       but on release 1.0 the clocks of ``u_playback.g_buffer[0]`` and
+       ``g_buffer[3]`` arrive 0.16 and 0.09 ns before it.
+     - moderate
+     - The clock plan derives the window that the SRAMs' own timing allows,
+       -0.55 to -0.30 ns, and ``make measure-clock`` fails any of the 40 SRAM
+       clock pins outside it. The top's far SRAM buffers may take a band's
+       chain stage as their tap, and weak tree buffers are left out of the
+       top's tree and of the taps above a branch.
+     - ``make measure-clock`` and its self-test (one pin moved past the late
+       edge); on the layout of release 1.1 every SRAM clock lies between
+       -0.509 and -0.382 ns (run record ``runs/spare_cells.rst``).
+   * - F-9
+     - The skew margin is 50 ps, and small flow changes moved the routed
+       top's arrivals by up to 0.2 ns, with no record of each layout's
+       margin.
+     - moderate
+     - ``runs/runs.csv`` has the columns ``skew_ns`` and
+       ``sram_offset_worst_ns``, and ``make run-row`` writes the row of each
+       rebuild from ``make measure``. The losses that the spare cells
+       brought were fixed at their causes: a chain for the partition's front
+       end, chain targets that no longer creep, no SRAM tap on a weak branch
+       buffer, and no buf_1 or buf_2 in the top's tree.
+     - ``make run-row`` and its self-test; the rows of release 1.1 and of
+       the layouts before it in ``runs/runs.csv``; skew 0.603 ns on the
+       layout of release 1.1 (run record ``runs/spare_cells.rst``).
+   * - F-10
+     - Run records, scripts and RTL comments said what a person did.
+     - minor
+     - They now state what was run, by which target, and what it showed.
+     - A search of the repository for first-person accounts of work,
+       before release 1.1.

@@ -44,9 +44,10 @@ Outline
    * - rows after the cuts
      - 0.699 mm2
    * - routed cells
-     - 0.499 mm2 (scan flops, ties, clock tree and repair buffers included)
+     - 0.506 mm2 (scan flops, ties, clock tree, repair buffers and 441 spare
+       cells included)
    * - utilization
-     - 65.7% of the rows, routed
+     - 66.5% of the rows, routed (65.8% without the spare cells)
    * - signal layers
      - Metal2 to Metal5
 
@@ -170,6 +171,41 @@ Every bus keeps its bits together and in order. The placer puts the south
 pins between 153.6 and 572.2 um of the allowed span, and the north pins
 between 121.0 and 659.5 um.
 
+Spare clusters
+~~~~~~~~~~~~~~
+
+.. image:: render_part_spares.png
+   :width: 260px
+
+The 21 spare clusters of the partition (specification, chapter "Spare
+cells") are placed before global placement by ``flow/spares.tcl``, in red in
+the picture above. The script finds the stretches of rows by query, four in
+the partition: the front end, bands A and B and the drain band. For each
+stretch it takes the grid with the fewest points that keeps every point of
+the stretch within 225 um of one (the reach of 250 um less 25 um for the
+search), and places a cluster at the nearest free spot to each point. A
+cluster inside a band joins the band's placement region. In the bands and
+the drain band the clusters stay east of x = 81.49 um, off the corridor's
+span, where the corridor's nets run and turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stretch
+     - clusters
+   * - front end, 926.10 to 1546.02
+     - 12 (6 by 2)
+   * - band A, 676.62 to 767.34
+     - 3
+   * - band B, 268.38 to 359.10
+     - 3
+   * - drain band, 3.78 to 109.62
+     - 3
+
+On the layout of release 1.1, ``make check-spares-render_part`` reads 21
+whole clusters, 441 cells and 5,868 um2, every input tied and every output
+open, and the farthest cell (``rebuffer9592``) 219.4 um from a cluster.
+
 Power grid
 ~~~~~~~~~~
 
@@ -233,7 +269,7 @@ Outline
    * - north band
      - 1901.34 to 2027.26 (125.92 um)
    * - routed cells
-     - 0.264 mm2, 25.5% of the rows
+     - 0.273 mm2, 26.4% of the rows, 483 spare cells included
    * - signal layers
      - Metal2 to TopMetal1
 
@@ -296,6 +332,21 @@ Pins
 The north and south spans lie over the 60 um gaps in the middle of the macro
 rows, through which the scene and the DAC buses reach their bands.
 
+Spare clusters
+~~~~~~~~~~~~~~
+
+.. image:: paola_lwr_spares.png
+   :width: 570px
+
+The top's 23 spare clusters are placed by the same script as the
+partition's: 13 in one row along the south band (139.86 to 340.20) and 10
+along the north band (1912.68 to 2014.74), clear of the read-data strips in
+front of the SRAM pins.
+
+On the layout of release 1.1, ``make check-spares-paola_lwr`` reads 23
+whole clusters, 483 cells and 6,427 um2, and the farthest cell
+(``rebuffer6832``) 222.2 um from a cluster.
+
 Power grid
 ~~~~~~~~~~
 
@@ -336,10 +387,10 @@ in a session with that corner alone, from the functional SDC with
 ``PORT_DRIVERS=0``, which leaves out the drivers that would otherwise count
 into every arc, and with the partition's extracted wires. The same session
 writes the latency from the clock pin to the register mean, which the top's
-clock tree aims at (``doc/clock_plan.rst``). A timing model carries no
-power, so each view states the partition's workload power from its own
-sign-off run (38.54 mW) as the cell's leakage, and the top's power and IR
-runs count it (``runs/ir.rst``).
+clock tree aims at (``doc/clock_plan.rst``). The views carry no power. The
+sign-off command counts each hardened partition at the power of its own
+whole run in the top's power and IR runs, and leakage in the views would
+have counted it twice (``runs/ir.rst``).
 
 Checks
 ------

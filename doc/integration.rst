@@ -325,6 +325,50 @@ No chain needs a lockup latch, because each shifts on one clock. If the chip
 joins chains, a ring_clk chain must not be joined to a core_clk chain without
 one.
 
+Spare cells
+-----------
+
+The block carries 107 clusters of spare cells for metal-only fixes: 21 in
+each partition copy (84 in all) and 23 at the top, 2,247 cells. Every spare
+cell's name begins with ``spare_``, followed by the cluster number and the
+cell, such as ``spare_07_nand2_1_0`` at the top or
+``u_part2/spare_07_nand2_1_0`` in a partition. A cluster holds 21 cells in
+two rows, 38.40 um wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 2, 1
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - 1, 1
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2, 2
+   * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``
+     - 1, 1, 1
+   * - ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+     - 1, 1
+   * - ``sg13g2_dfrbpq_1`` (flop with reset)
+     - 2
+   * - ``sg13g2_tielo``, the cluster's ties
+     - 5
+
+The clusters cover the partition's front end, bands A and B and its drain
+band, and the top's north and south bands, so that every other standard cell
+lies within 250 um (Manhattan) of a whole cluster. Every spare input is tied
+low through the cluster's tie cells, outputs are open, and the spare flops
+sit outside the scan chains with their clock held low. The DEFs mark them
+FIXED.
+
+The chip's own flow must keep them as they are. An optimizer that removes
+cells with unloaded outputs, or merges tie cells, must leave every
+``spare_*`` instance and ``spare_*_low_*`` net alone, and the chip's fill
+and ECO steps must not move them. A metal-only fix inside the block is made
+on the block's layout and released as a new version of it (specification,
+chapter "Spare cells").
+
 Views
 -----
 
@@ -367,15 +411,13 @@ levels to GDS, ``make flat-timing`` writes the flat timing reports and
 Open items
 ----------
 
-The block passes the whole sign-off run at both levels (run record
-``runs/release_1_0.rst``). What the chip team should still know:
+The block passes the sign-off command's release run at both levels (run
+record ``runs/release_1_1.rst``). What the chip team should still know:
 
-- Two of the top's SRAM clocks (``u_playback.g_buffer[0]`` and
-  ``g_buffer[3]``) arrive 0.16 and 0.09 ns before the register mean instead
-  of 0.40 ns. Skew and flat timing pass with them.
+- No metal-only change has been made with the spare cells yet.
 - The top's tile-read registers do not share a clock branch with their
   partition, as the clock plan first intended. Flat timing meets hold on
-  those paths with 0.284 ns at the fast corner.
+  those paths with 0.286 ns at the fast corner.
 - Every fast-corner figure and view rests on the kit's SRAM Liberty at
   -55 C and is an estimate.
 - The IR analysis stops at the TopMetal2 straps. The chip's drop up to them,
@@ -383,4 +425,4 @@ The block passes the whole sign-off run at both levels (run record
 - Four mutant survivors of the testbench cannot be reached within the
   interface contract (run record ``runs/mutants.rst``).
 - The block's Liberty views carry timing only, no power. Each copy draws
-  172.47 mW on the workload.
+  TOP_POWER_MW on the workload.

@@ -273,7 +273,8 @@ Clock plan
 One latency at the partition's ``core_clk`` pin holds for all four
 instances, because they are copies of one layout and the top delivers the
 four pins together. Registers of both levels share one mean arrival, every
-port budget counts from it, and every SRAM clock runs 0.40 ns ahead of it.
+port budget counts from it, and every SRAM clock is aimed 0.40 ns ahead of
+it, within the window of -0.55 to -0.30 ns that the SRAMs' own timing allows.
 The trees, the arrivals at every SRAM clock pin, the port budgets and the
 hold arithmetic at the SRAM inputs are given, beside the figures of flat
 timing, in the clock plan document (PAOLA-LWR clock plan).
@@ -395,6 +396,122 @@ trees and repair. The partition's area check above, redone with these counts
 (4,048 scan flops at 63.5 um2 and 15,600 gates at about 10 um2, 0.41 mm2, and
 about 0.48 mm2 after the trees and repair), is what the first floorplan was
 sized from (PAOLA-LWR floorplan).
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a late fix can be made in
+the metal layers alone, on the base layers of a released layout. A cluster
+holds what the fixes of this design take: a missed condition in a handshake
+or a changed compare wants gates, a status bit or a counter in the register
+file wants flops with reset, an inverted polarity wants an inverter, and a
+gated enable wants an AND-OR-invert or a mux. The drive strengths are those
+that synthesis and repair use most here, with one strong buffer and inverter
+to drive a long net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - for
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 2, 1
+     - polarity, a strong inverting driver
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - 1, 1
+     - a repeater, a strong driver for a long net
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2, 2
+     - a missed or added condition
+   * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``
+     - 1, 1, 1
+     - a gated enable, a select, a condition in front of a register
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a changed compare or parity
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a choice between two sources
+   * - ``sg13g2_dfrbpq_1``
+     - 2
+     - a status bit or counter stage, with reset
+   * - ``sg13g2_tielo``
+     - 5
+     - the ties of the cluster's 34 inputs, at most 8 a cell
+
+A cluster is 21 cells, 38.40 um wide and two rows high (279 um2): the flops
+and tie cells in one row and the gates in the other. Every spare cell's name
+begins with ``spare_``, followed by the cluster number and the cell
+(``spare_07_nand2_1_0``).
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+Clusters are spread over every stretch of rows of each level, so that no
+other standard cell lies farther than 250 um (Manhattan, centre to cluster
+centre) from a whole cluster. A fix through a spare at that reach adds about
+500 um of wire, 87 fF and about 45 ps of wire delay at the slow corner, which
+the strong buffer can drive. A path with less slack than that takes a spare
+nearer to it. The stretches are the partition's front end, bands A and B and
+its drain band, and the top's north and south bands. The placement script
+aims each cluster 25 um inside the reach and takes the nearest free spot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - area (um2)
+     - utilization without, with
+   * - render_part
+     - 21 (front end 12, bands A, B and drain band 3 each)
+     - 441
+     - 5,868
+     - 65.8%, 66.5%
+   * - paola_lwr
+     - 23 (south band 13, north band 10)
+     - 483
+     - 6,427
+     - 25.8%, 26.4%
+
+Over the whole subsystem that is 107 clusters, 2,247 cells. The figures of the
+built layout are in the floorplan document (PAOLA-LWR floorplan, sections
+"Spare clusters").
+
+Ties and treatment
+~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied low through the cluster's own tie cells, and every
+spare output is left open. A spare flop therefore has its clock, data and
+reset held low: it loads no clock tree, holds its reset and is not on a scan
+chain. The spares are placed before the other cells and fixed, and carry the
+don't-touch mark, so that placement, repair, the clock tree and the ECO stage
+never move, resize or remove them.
+
+- Equivalence: the spares drive nothing, so the final netlists are proved
+  equal to the RTL with them in, by the project's proof and by the sign-off
+  command's equivalence and RTL checks.
+- Scan: the spare flops are plain flops outside the chains, and the floorplan
+  check counts them apart from the scan flops.
+- Power: their leakage is counted with the rest, and they never switch.
+- Hold buffers: the hold-buffer share counts the spares in the cell area.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A fix on a released layout changes Metal1 to TopMetal1 and their vias
+(Via1 to TopVia1) only. The base layers (wells, active, poly, implants,
+contacts) stay as released, and TopMetal2, which carries the chip supply,
+stays too. A fix cuts the tie connection of the spare inputs it uses,
+reconnects them and the spare's output in metal, and routes the changed nets
+again. A new flop takes its clock from the nearest leaf net of the register
+tree, never from a clock root, chain or SRAM clock net, so that the tree's
+balance holds. Two releases are compared layer by layer: the sign-off
+command's frozen check with ``keep = ["placement", "base_layers"]`` and the
+spare cells excepted compares the cells, their places and the fill, and an
+XOR of the two GDS files on the base layers must be empty.
 
 Verification
 ------------

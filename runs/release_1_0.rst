@@ -131,8 +131,9 @@ What the runs left out
 The sign-off command's own notes name what it did not judge:
 
 - ``the kit's extra rules were not run: this is a release of over 10,000
-  cells`` and ``density was not checked`` (top). Metal density is left to
-  the chip's fill.
+  cells`` and ``density was not checked`` (top). The whole run of
+  ``make signoff`` did run the extra rules at the top and found no
+  violation (below). Metal density is left to the chip's fill.
 - ``timed by the project's Liberty views as given, not flat: render_part``.
   ``make flat-timing`` times both levels flat with their own parasitics.
 - Four mutants survive the benches (runs/mutants.rst), within the
@@ -159,6 +160,14 @@ whole runs then printed:
 
    ir sum: render_part 0.098% + paola_lwr 0.072% = 0.170% (at most 3.0%) PASS
 
-``make signoff`` chains the same steps. It was not run end to end from a
-clean checkout in one invocation, but CI built the identical layout from a
-clean clone.
+``make signoff`` chains the same steps. A clean checkout of commit
+``92e4f05``, with no copy of the locked limits beside it, was later built by
+one ``make signoff``. It ended ``SIGNOFF PASS`` at ``render_part`` (28
+passed) and at ``paola_lwr`` (30 passed, the lock check not applicable for
+want of the locked copy), and gave the figures above to the last digit:
+flat setup +0.579 ns, fast-corner hold +0.079 and +0.038 ns, skew 0.650 ns,
+insertion 2.386 ns, hold buffers 1.84%, partition utilization 65.67% and an
+IR sum of 0.170%. It took 184 minutes, 143 of them in the top's ``drc``
+check. Unlike the release run, the whole run ran all 862 rules of the kit's
+deck at the top, the extra rules included, and found no violation. Only
+metal density was not checked.

@@ -13,3 +13,7 @@ render_part,full_pass,1456241,finish,0.249,0.000,0.051,45 edges,0,1205154,0.719,
 paola_lwr,full_pass,1456241,finish,0.246,0.000,0.051,0,0,6581682,0.438,0.868,-0.137,partition clock trunk and 3-stage chain; skew 0.868 ns; hold buffers 1.65%; cell area 282357 um2
 render_part,outline_freeze,a77790e,finish,0.326,0.000,0.073,0,0,1217027,0.703,,,785.28 x 1549.80 outline at freeze; corridor 0 gcell edges over free tracks; ECO changed nothing; cell area 499481 um2
 paola_lwr,outline_freeze,a77790e,finish,0.188,0.000,0.052,0,0,6956989,0.274,0.650,-0.091,3230.40 x 2153.60 outline at freeze; band chains and SRAM clocks set in the ECO; skew 0.650 ns; hold buffers 1.84%; cell area 266927 um2
+paola_lwr,spares_first,92e4f05+changes,finish,0.555,0.000,0.037,,,6956989,0.2600,0.755,0.010,spare clusters at reach 250 on the release 1.0 flow; partition front end tree 0.27 ns earlier than its corridor-fed bands; from make measure
+paola_lwr,spares_front_chain,92e4f05+changes,finish,0.548,0.000,0.038,,,6956989,0.2720,0.723,-0.230,partition front end root and chain with a target that does not creep; top SRAM clocks late; hold buffers 2.22%; from make measure
+paola_lwr,spares_tree_buffers,92e4f05+changes,finish,0.640,0.000,-0.022,,,6956989,0.2665,0.735,-0.148,top tree without buf_1 and buf_2; shift-mode removal at core_rst_n missed; hold buffers 1.94%; from make measure
+paola_lwr,release_1_1,025caec,finish,0.565,0.000,0.049,,,6956989,0.2637,0.603,-0.509,spare clusters at both levels; chain taps for the top SRAM clocks; reset delay cell; ECO 8 rounds; one antenna diode; flat timing; hold buffers 1.91%; render_part utilization 0.6653
