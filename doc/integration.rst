@@ -425,4 +425,4 @@ record ``runs/release_1_1.rst``). What the chip team should still know:
 - Four mutant survivors of the testbench cannot be reached within the
   interface contract (run record ``runs/mutants.rst``).
 - The block's Liberty views carry timing only, no power. Each copy draws
-  TOP_POWER_MW on the workload.
+  170.20 mW on the workload, its four partitions at 37.93 mW each included.
