@@ -179,7 +179,8 @@ Spare clusters
 
 The 21 spare clusters of the partition (specification, chapter "Spare
 cells") are placed before global placement by ``flow/spares.tcl``, in red in
-the picture above. The script finds the stretches of rows by query, four in
+the picture above (``make spare-maps``, from the routed DEF). The placed and
+routed pictures draw them as ordinary cells. The script finds the stretches of rows by query, four in
 the partition: the front end, bands A and B and the drain band. For each
 stretch it takes the grid with the fewest points that keeps every point of
 the stretch within 225 um of one (the reach of 250 um less 25 um for the
@@ -409,8 +410,9 @@ settings. It fails on any of these:
   top;
 - a pin on another edge than the settings give, or ``core_clk`` more than
   10 um from the middle of the north edge;
-- a flop left without its scan twin, or a scan flop whose SCE does not lead
-  back to ``scan_en`` through buffers;
+- a flop left without its scan twin, other than a spare flop (``spare_*``),
+  or a scan flop whose SCE does not lead back to ``scan_en`` through
+  buffers;
 - signal layers, pins or wires above the ``top_layer`` of the level's locked
   limits.
 
