@@ -1,10 +1,4 @@
-# Spare cell clusters for metal-only fixes
-#
-# Before global placement, clusters of the spare mix are spread over every
-# stretch of rows so that each placed cell lies within spare_reach (Manhattan)
-# of a whole cluster. Each cluster is two rows high: flops and tie cells in
-# one row, gates in the other. Every input is tied low, outputs are left
-# open, and cells and tie nets are fixed and kept from repair.
+# Spare cell clusters, fixed before global placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -35,7 +35,10 @@ layout carries no spare cells.
 ## Targets against results
 
 Every figure comes from the layout that `make layout` builds at commit
-`025caec` (release 1.1). The sign-off rows are the `--release` runs recorded
+`025caec` (release 1.1). Later commits change documents, records, make
+targets and comments, and rebuild the same layout byte for byte (a clean
+clone of `23e9061` and the working copy after the last comment change gave
+identical DEF, netlist and GDS files of both levels). The sign-off rows are the `--release` runs recorded
 in runs/release_1_1.rst; the others come from `make measure` and the
 project's checks on that layout. runs/spare_cells.rst gives each figure
 against release 1.0.
