@@ -509,9 +509,10 @@ reconnects them and the spare's output in metal, and routes the changed nets
 again. A new flop takes its clock from the nearest leaf net of the register
 tree, never from a clock root, chain or SRAM clock net, so that the tree's
 balance holds. Two releases are compared layer by layer: the sign-off
-command's frozen check with ``keep = ["placement", "base_layers"]`` and the
-spare cells excepted compares the cells, their places and the fill, and an
-XOR of the two GDS files on the base layers must be empty.
+command's frozen check, started from the released DEF with ``keep =
+["placement", "base_layers", "pins", "outline"]``, compares the cells, their
+places and the fill, and an XOR of the two GDS files on the base layers must
+be empty.
 
 Verification
 ------------
