@@ -176,5 +176,31 @@ What the runs left out
 A clean checkout
 ----------------
 
-``make signoff`` from a clean checkout of release 1.1 had not ended when
-this record was written.
+A clean clone of commit ``23e9061``, with the locked limits beside it, was
+built by one ``make signoff`` in 223 minutes. It rebuilt the DEF, netlist and
+GDS files of both levels byte for byte, and every own check passed: both
+final netlists proved equal to the RTL, the scan shift and reset
+simulations, ``make measure`` (skew 0.603 ns, hold buffers 1.91%), TopMetal2
+spacing, current density (worst 0.17 of the limit, top Metal1), the stricter
+antenna deck (0 violations) and the spare check of both levels.
+
+.. code-block:: text
+
+   SIGNOFF PASS render_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   PASS  drc          3 of 3 items passed, 10567 s
+           deck: ran 862 KLayout rules
+           note: density was not checked
+   FAIL  record       15 of 16 items passed, 0 s
+           fail cell_area_um2: 2.7323e+05, recorded as 2.6693e+05 (within 5.34e+03)
+   SIGNOFF FAIL paola_lwr (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+The whole run ran all 862 rules of the kit's deck at the top, the extra rules
+included, in 176 minutes, and found no violation. The one failure is the
+record: ``23e9061`` still held the figures of release 1.0 in
+``runs/signoff.csv``, since the figures of release 1.1 were committed after
+it (``36431b6``), and the top's cell area grew by the spares and repair
+cells 2.4% past the recorded one. The release runs, which read the
+committed record, passed the same check on the same layout. ``make
+signoff`` stopped there, so ``make check-ir-sum`` did not run in it. A clean
+``make signoff`` of a commit that holds the record of release 1.1 has not
+been run yet.

@@ -188,10 +188,11 @@ check-antenna-strict-paola_lwr``, ``make check-current-density-LEVEL`` and
      - none
      - 21 / 23, farthest cell 219.4 / 222.2 um
 
-The current density of release 1.1 was read by ``scripts/current_density.py``
-from the current files of the two release runs, with the arguments of
-``make check-current-density-LEVEL``; the target's own IR runs are part of
-``make signoff`` (``runs/release_1_1.rst``).
+The current density of release 1.1 was first read by
+``scripts/current_density.py`` from the current files of the two release
+runs, with the arguments of ``make check-current-density-LEVEL``, and the
+target's own IR runs in the clean ``make signoff`` of ``runs/release_1_1.rst``
+gave the same worst figure.
 
 Cost of the spares
 ------------------

@@ -98,9 +98,12 @@ Open:
 - No metal-only change has yet been made with the spare cells, so the
   procedure in the specification's section "Metal-only changes" is
   untried.
-- `make signoff` has not yet been run end to end from a clean checkout of
-  release 1.1; release 1.1 rests on the release runs above and on the
-  project's checks, each run on the layout built from the committed files.
+- `make signoff` from a clean clone of `23e9061` rebuilt release 1.1 byte
+  for byte and passed every own check, `render_part` (`SIGNOFF PASS`) and
+  all 862 DRC rules at the top, but failed the top's `record` check: that
+  commit still held release 1.0's figures in runs/signoff.csv, which were
+  renewed in a later commit (runs/release_1_1.rst). A clean `make signoff`
+  of a commit with the renewed record has not been run yet.
 - The top's tile-read registers do not share a clock branch with their
   partition, as the plan had it; flat timing meets hold on those paths with
   0.286 ns at the fast corner (doc/clock_plan.rst).
@@ -110,9 +113,9 @@ Open:
   supply, so the straps' own drop depends on the chip's feed points
   (runs/ir.rst).
 - The release run does not run the kit's extra rules or the metal density
-  at the top. The whole run of `make signoff` runs the extra rules; on
-  release 1.0 it found no violation (runs/release_1_0.rst). Density is left
-  to the chip's fill.
+  at the top. The whole run of `make signoff` runs the extra rules and found
+  no violation on release 1.0 and on release 1.1. Density is left to the
+  chip's fill.
 
 ## Using the repository
 
