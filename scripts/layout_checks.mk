@@ -170,3 +170,42 @@ build/measure/spares/$(1)_spares.png: build/$(1)/final/$(1).def scripts/spare_ma
 	  --um-per-pixel $(SPARE_MAP_STEP_$(1)) --png $$@
 endef
 $(foreach level,$(PG_CHECK_LEVELS),$(eval $(call spare_map_rule,$(level))))
+
+# Base layers of two GDS files of one level: every layer but Metal1 to
+# TopMetal1 and Via1 to TopVia1 must be the same (a metal-only change)
+BASE_LAYERS_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+BASE_LAYERS := $(PG_CHECK_PYTHON) scripts/base_layers.py --map $(BASE_LAYERS_MAP)
+BASE_LAYERS_THREADS ?= 4
+.PHONY: check-base-layers check-base-layers-selftest metal-trial-render_part
+check-base-layers: scripts/base_layers.py
+	@test -n "$(OLD)" -a -n "$(NEW)" || { echo "usage: make check-base-layers OLD=released.gds NEW=changed.gds [TOP=cell]"; exit 1; }
+	$(BASE_LAYERS) --threads $(BASE_LAYERS_THREADS) $(if $(TOP),--top $(TOP)) $(OLD) $(NEW)
+
+# The rehearsal of a metal-only change on the partition: the router must end
+# with no marker, and the base layers must be those of the released GDS.
+metal-trial-render_part: build/render_part/layout/metal_trial.odb build/render_part/final/render_part.gds scripts/base_layers.py
+	@grep "^metal_trial:" build/render_part/layout/metal_trial.out
+	@test ! -s build/render_part/layout/metal_trial_drc.rpt || { echo "the router left markers in build/render_part/layout/metal_trial_drc.rpt"; exit 1; }
+	$(BASE_LAYERS) --threads $(BASE_LAYERS_THREADS) --top render_part --markers build/render_part/layout/metal_trial_base.lyrdb \
+	  build/render_part/final/render_part.gds build/render_part/layout/metal_trial.gds > build/render_part/layout/metal_trial_base.txt \
+	  || { cat build/render_part/layout/metal_trial_base.txt; exit 1; }
+	@cat build/render_part/layout/metal_trial_base.txt
+
+# Self-test on small examples: a metal change passes; a moved cell, a new
+# TopMetal2 shape, a new contact, a file with no kept layer, an unreadable
+# file and an unreadable layer map fail.
+BASE_SELFTEST := build/measure/base_layers_selftest
+check-base-layers-selftest: scripts/base_layers.py
+	@mkdir -p $(BASE_SELFTEST)
+	for kind in base metal moved tm2 contact metal_only; do \
+	  $(PG_CHECK_PYTHON) scripts/base_layers.py --write-example $$kind $(BASE_SELFTEST)/$$kind.gds || exit 1; done
+	printf 'not a layout\n' > $(BASE_SELFTEST)/unreadable.gds
+	$(call pg_expect_status,0,$(BASE_LAYERS) $(BASE_SELFTEST)/base.gds $(BASE_SELFTEST)/metal.gds,$(BASE_SELFTEST)/metal.log,PASS the 5 kept layers)
+	@grep -q '^ *30/0  *changeable  *0  *1$$' $(BASE_SELFTEST)/metal.log || { echo "self-test: the new Metal3 shape is not counted"; exit 1; }
+	$(call pg_expect_status,1,$(BASE_LAYERS) $(BASE_SELFTEST)/base.gds $(BASE_SELFTEST)/moved.gds,$(BASE_SELFTEST)/moved.log,FAIL 4 kept layers differ)
+	$(call pg_expect_status,1,$(BASE_LAYERS) $(BASE_SELFTEST)/base.gds $(BASE_SELFTEST)/tm2.gds,$(BASE_SELFTEST)/tm2.log,layer 134/0: 1 differences)
+	$(call pg_expect_status,1,$(BASE_LAYERS) $(BASE_SELFTEST)/base.gds $(BASE_SELFTEST)/contact.gds,$(BASE_SELFTEST)/contact.log,layer 6/0: 1 differences)
+	$(call pg_expect_status,1,$(BASE_LAYERS) $(BASE_SELFTEST)/metal_only.gds $(BASE_SELFTEST)/metal_only.gds,$(BASE_SELFTEST)/metal_only.log,holds no shapes on any kept layer)
+	$(call pg_expect_status,1,$(BASE_LAYERS) $(BASE_SELFTEST)/base.gds $(BASE_SELFTEST)/unreadable.gds,$(BASE_SELFTEST)/unreadable.log,cannot read)
+	$(call pg_expect_status,1,$(PG_CHECK_PYTHON) scripts/base_layers.py --map $(BASE_SELFTEST)/base.gds $(BASE_SELFTEST)/base.gds $(BASE_SELFTEST)/base.gds,$(BASE_SELFTEST)/bad_map.log,cannot read the layer map)
+	@echo "check-base-layers-selftest: the metal change passed; the moved cell, TopMetal2, contact, empty, unreadable file and map failed"
