@@ -64,6 +64,8 @@ $(eval $(call layout_stage,render_part,cts,stitch,flow/cts.tcl flow/clocked.tcl 
 $(eval $(call layout_stage,render_part,route,cts,flow/route.tcl flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl))
 $(eval $(call layout_stage,render_part,eco,route,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/eco.tcl flow/antenna_check.tcl flow/render_part/clock_eco.tcl))
 $(eval $(call layout_stage,render_part,finish,eco,flow/finish.tcl flow/clocked.tcl))
+# Rehearsal of a metal-only change on the finished partition (not part of the release)
+$(eval $(call layout_stage,render_part,metal_trial,finish))
 $(eval $(call layout_stage,paola_lwr,floorplan,,$(NETLIST_paola_lwr) $(LAYOUT_INPUTS_paola_lwr)))
 $(eval $(call layout_stage,paola_lwr,macros,floorplan))
 $(eval $(call layout_stage,paola_lwr,pins,macros))

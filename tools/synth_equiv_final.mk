@@ -9,16 +9,19 @@ build/$(1)/equiv_final/ref.v: build/$(1)/synth/inputs.sha256
 	gatesyn ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS_$(1))) $(addprefix --blackbox ,$(SYNTH_BOXES_$(1))) \
 	  --remove-port scan_out --findings build/$(1)/equiv_final/ref.findings -o $$@ $(RTL_$(1)) \
 	  > build/$(1)/equiv_final/ref.log 2>&1 || { tail -20 build/$(1)/equiv_final/ref.log; exit 1; }
+endef
 
-build/$(1)/equiv_final/net/$(1).v: build/$(1)/layout/finish.odb scripts/netlist_without_ports.py
+# $(1) level, $(2) folder under build/LEVEL, $(3) layout netlist, $(4) its database
+define equiv_netlist
+build/$(1)/$(2)/net/$(1).v: $(4) scripts/netlist_without_ports.py
 	mkdir -p $$(@D)
-	python3 scripts/netlist_without_ports.py --top $(1) --port scan_out build/$(1)/final/$(1).v $$@
+	python3 scripts/netlist_without_ports.py --top $(1) --port scan_out $(3) $$@
 
-build/$(1)/equiv_final/job.yaml: build/$(1)/equiv_final/ref.v build/$(1)/equiv_final/net/$(1).v
+build/$(1)/$(2)/job.yaml: build/$(1)/equiv_final/ref.v build/$(1)/$(2)/net/$(1).v
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['equiv_final/ref.v', 'equiv_final/ref.v.boxes']" \
-	  "  - ['equiv_final/net/$(1).v', 'equiv_final/ref.v.boxes']" \
+	  "  - ['$(2)/net/$(1).v', 'equiv_final/ref.v.boxes']" \
 	  "verilog_design1_top: '$(1)'" \
 	  "verilog_design2_top: '$(1)'" \
 	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SYNTH_LIBS_$(1)),'$(lib)'))]" \
@@ -31,13 +34,17 @@ build/$(1)/equiv_final/job.yaml: build/$(1)/equiv_final/ref.v build/$(1)/equiv_f
 	  "hints: ['synth/stages']" \
 	  "threads: $(EQUIV_THREADS)" \
 	  "budget_wall_s: $(EQUIV_WALL_S)" \
-	  "report_json: 'equiv_final/report.json'" \
-	  "log_file: 'equiv_final/equiv.log'" > $$@
+	  "report_json: '$(2)/report.json'" \
+	  "log_file: '$(2)/equiv.log'" > $$@
 
-.PHONY: equiv-final-$(1)
-equiv-final-$(1): build/$(1)/equiv_final/job.yaml
-	cd $$$$(realpath build/$(1)) && eqcheck --config equiv_final/job.yaml > equiv_final/result.txt 2>&1; \
-	  status=$$$$?; tail -5 equiv_final/result.txt; exit $$$$status
+.PHONY: $(5)
+$(5): build/$(1)/$(2)/job.yaml
+	cd $$$$(realpath build/$(1)) && eqcheck --config $(2)/job.yaml > $(2)/result.txt 2>&1; \
+	  status=$$$$?; tail -5 $(2)/result.txt; exit $$$$status
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equiv_final_level,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call equiv_netlist,$(level),equiv_final,build/$(level)/final/$(level).v,build/$(level)/layout/finish.odb,equiv-final-$(level))))
+
+# The partition's rehearsal of a metal-only change must keep the function.
+$(eval $(call equiv_netlist,render_part,equiv_metal_trial,build/render_part/layout/metal_trial.v,build/render_part/layout/metal_trial.odb,equiv-metal-trial-render_part))
