@@ -504,15 +504,23 @@ Metal-only changes
 A fix on a released layout changes Metal1 to TopMetal1 and their vias
 (Via1 to TopVia1) only. The base layers (wells, active, poly, implants,
 contacts) stay as released, and TopMetal2, which carries the chip supply,
-stays too. A fix cuts the tie connection of the spare inputs it uses,
-reconnects them and the spare's output in metal, and routes the changed nets
-again. A new flop takes its clock from the nearest leaf net of the register
+stays too. A fix clears the dont_touch mark of each spare it uses (the
+database refuses to disconnect a pin of a dont_touch cell), cuts the tie
+connection of the spare inputs it uses, reconnects them and the spare's
+output in metal, and routes the changed nets again: their wires, and the tie
+net's, are removed and the router's incremental global route and detailed
+route lay them anew, with every cell and fill cell where it was. A new flop takes its clock from the nearest leaf net of the register
 tree, never from a clock root, chain or SRAM clock net, so that the tree's
 balance holds. Two releases are compared layer by layer: the sign-off
 command's frozen check, started from the released DEF with ``keep =
 ["placement", "base_layers", "pins", "outline"]``, compares the cells, their
 places and the fill, and an XOR of the two GDS files on the base layers must
-be empty.
+be empty. ``make check-base-layers OLD=... NEW=...`` makes that XOR: every
+layer of either file other than Metal1 to TopMetal1 and Via1 to TopVia1
+(their numbers read from the kit's stream map) must be the same, tile by
+tile over the flattened top cell. ``make metal-trial-render_part`` rehearses
+the procedure on the partition (run record ``runs/metal_trial.rst``); a new
+flop on a clock leaf has not been rehearsed.
 
 Verification
 ------------
