@@ -80,7 +80,7 @@ Seen to fail
   0.48 um after routing stopped with ``metal_trial: the cells or their
   places changed`` (run by hand on a scratch copy of ``flow/``).
 - A copy that left the spare's input on the tie net, so that the register
-  reads a constant, gave a netlist that eqcheck found ``NOT-EQUIVALENT`` to
+  reads a constant, gave a netlist that the equivalence checker found ``NOT-EQUIVALENT`` to
   the RTL (run by hand in a scratch folder with the same job file).
 
 An earlier version of the stage took the nearest load of any data net, which
