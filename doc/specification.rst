@@ -509,18 +509,31 @@ database refuses to disconnect a pin of a dont_touch cell), cuts the tie
 connection of the spare inputs it uses, reconnects them and the spare's
 output in metal, and routes the changed nets again: their wires, and the tie
 net's, are removed and the router's incremental global route and detailed
-route lay them anew, with every cell and fill cell where it was. A new flop takes its clock from the nearest leaf net of the register
-tree, never from a clock root, chain or SRAM clock net, so that the tree's
-balance holds. Two releases are compared layer by layer: the sign-off
-command's frozen check, started from the released DEF with ``keep =
-["placement", "base_layers", "pins", "outline"]``, compares the cells, their
-places and the fill, and an XOR of the two GDS files on the base layers must
-be empty. ``make check-base-layers OLD=... NEW=...`` makes that XOR: every
-layer of either file other than Metal1 to TopMetal1 and Via1 to TopVia1
-(their numbers read from the kit's stream map) must be the same, tile by
-tile over the flattened top cell. ``make metal-trial-render_part`` rehearses
-the procedure on the partition (run record ``runs/metal_trial.rst``); a new
-flop on a clock leaf has not been rehearsed.
+route lay them anew, with every cell and fill cell where it was.
+
+A new flop takes its clock from a leaf net of the register tree, never from
+a clock root, chain or SRAM clock net, so that the tree's balance holds. The
+leaf must have the same source as the registers the flop works with (the
+same clock gate, so that the gating holds) and the same number of inverters
+above it, and must feed fewer than 8 clock pins, since the cell library's
+fanout limit of 8 binds the tree. Most leaves already feed 8 (453 of 576
+``clknet_leaf_*`` nets in the partition and 231 of 322 at the top, by a
+one-off reading of release 1.1's DEFs), and under the drain band's clock gate
+all 16 do (``make metal-trial-render_part``). Where no leaf has room, a
+spare inverter of the leaf drivers' kind (``sg13g2_inv_4``) becomes a new
+leaf driver on the net above the register's own leaf driver, if that net
+feeds fewer than 8 pins; the partition's rehearsal did so, and moved the
+register's clock by 0.026 ns at the slow corner.
+
+Two releases are compared layer by layer: the sign-off command's frozen
+check, started from the released DEF with ``keep = ["placement",
+"base_layers", "pins", "outline"]``, compares the cells, their places and
+the fill, and an XOR of the two GDS files on the base layers must be empty.
+``make check-base-layers OLD=... NEW=...`` makes that XOR: every layer of
+either file other than Metal1 to TopMetal1 and Via1 to TopVia1 (their
+numbers read from the kit's stream map) must be the same, tile by tile over
+the flattened top cell. ``make metal-trial-render_part`` rehearses the
+procedure on the partition (run record ``runs/metal_trial.rst``).
 
 Verification
 ------------
