@@ -79,6 +79,22 @@ def load(path, top_name):
     return layout, cell
 
 
+def flat_counts(layout, top):
+    """How many times each cell appears in the flattened top cell."""
+    counts = {top.cell_index(): 1}
+    for index in layout.each_cell_top_down():
+        times = counts.get(index, 0)
+        if not times:
+            continue
+        for inst in layout.cell(index).each_inst():
+            counts[inst.cell_index] = counts.get(inst.cell_index, 0) + times * inst.size()
+    return counts
+
+
+def shape_count(layout, counts, layer):
+    return sum(times * layout.cell(index).shapes(layer).size() for index, times in counts.items())
+
+
 def layer_index(layout, info):
     for index in layout.layer_indexes():
         found = layout.get_info(index)
@@ -170,12 +186,13 @@ def main():
         processor.queue(f"_output(o{number}, a{number} ^ b{number}, true)")
     processor.execute("base layer XOR")
 
+    old_counts = flat_counts(old_layout, old_cell)
     kept_with_shapes = 0
     failures = []
     print(f"{'layer':>9} {'kind':>10} {'old shapes':>11} {'differences':>12}")
     for layer, datatype in keys:
         info = infos[(layer, datatype)]
-        shapes = sum(1 for _ in old_cell.begin_shapes_rec(layer_index(old_layout, info)))
+        shapes = shape_count(old_layout, old_counts, layer_index(old_layout, info))
         difference = outputs[(layer, datatype)]
         difference.merge()
         count = difference.count()

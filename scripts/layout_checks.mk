@@ -176,20 +176,25 @@ $(foreach level,$(PG_CHECK_LEVELS),$(eval $(call spare_map_rule,$(level))))
 BASE_LAYERS_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 BASE_LAYERS := $(PG_CHECK_PYTHON) scripts/base_layers.py --map $(BASE_LAYERS_MAP)
 BASE_LAYERS_THREADS ?= 4
-.PHONY: check-base-layers check-base-layers-selftest metal-trial-render_part
+.PHONY: check-base-layers check-base-layers-selftest
 check-base-layers: scripts/base_layers.py
 	@test -n "$(OLD)" -a -n "$(NEW)" || { echo "usage: make check-base-layers OLD=released.gds NEW=changed.gds [TOP=cell]"; exit 1; }
 	$(BASE_LAYERS) --threads $(BASE_LAYERS_THREADS) $(if $(TOP),--top $(TOP)) $(OLD) $(NEW)
 
-# The rehearsal of a metal-only change on the partition: the router must end
+# The rehearsal of a metal-only change at each level: the router must end
 # with no marker, and the base layers must be those of the released GDS.
-metal-trial-render_part: build/render_part/layout/metal_trial.odb build/render_part/final/render_part.gds scripts/base_layers.py
-	@grep "^metal_trial:" build/render_part/layout/metal_trial.out
-	@test ! -s build/render_part/layout/metal_trial_drc.rpt || { echo "the router left markers in build/render_part/layout/metal_trial_drc.rpt"; exit 1; }
-	$(BASE_LAYERS) --threads $(BASE_LAYERS_THREADS) --top render_part --markers build/render_part/layout/metal_trial_base.lyrdb \
-	  build/render_part/final/render_part.gds build/render_part/layout/metal_trial.gds > build/render_part/layout/metal_trial_base.txt \
-	  || { cat build/render_part/layout/metal_trial_base.txt; exit 1; }
-	@cat build/render_part/layout/metal_trial_base.txt
+METAL_TRIAL_LEVELS := render_part paola_lwr
+.PHONY: $(addprefix metal-trial-,$(METAL_TRIAL_LEVELS))
+define metal_trial_rule
+metal-trial-$(1): build/$(1)/layout/metal_trial.odb build/$(1)/final/$(1).gds scripts/base_layers.py
+	@grep "^metal_trial:" build/$(1)/layout/metal_trial.out
+	@test ! -s build/$(1)/layout/metal_trial_drc.rpt || { echo "the router left markers in build/$(1)/layout/metal_trial_drc.rpt"; exit 1; }
+	$$(BASE_LAYERS) --threads $$(BASE_LAYERS_THREADS) --top $(1) --markers build/$(1)/layout/metal_trial_base.lyrdb \
+	  build/$(1)/final/$(1).gds build/$(1)/layout/metal_trial.gds > build/$(1)/layout/metal_trial_base.txt \
+	  || { cat build/$(1)/layout/metal_trial_base.txt; exit 1; }
+	@cat build/$(1)/layout/metal_trial_base.txt
+endef
+$(foreach level,$(METAL_TRIAL_LEVELS),$(eval $(call metal_trial_rule,$(level))))
 
 # Self-test on small examples: a metal change passes; a moved cell, a new
 # TopMetal2 shape, a new contact, a file with no kept layer, an unreadable
