@@ -65,7 +65,7 @@ $(eval $(call layout_stage,render_part,route,cts,flow/route.tcl flow/clocked.tcl
 $(eval $(call layout_stage,render_part,eco,route,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/eco.tcl flow/antenna_check.tcl flow/render_part/clock_eco.tcl))
 $(eval $(call layout_stage,render_part,finish,eco,flow/finish.tcl flow/clocked.tcl))
 # Rehearsal of a metal-only change on the finished partition (not part of the release)
-$(eval $(call layout_stage,render_part,metal_trial,finish))
+$(eval $(call layout_stage,render_part,metal_trial,finish,flow/metal_trial.tcl flow/clocked.tcl))
 $(eval $(call layout_stage,paola_lwr,floorplan,,$(NETLIST_paola_lwr) $(LAYOUT_INPUTS_paola_lwr)))
 $(eval $(call layout_stage,paola_lwr,macros,floorplan))
 $(eval $(call layout_stage,paola_lwr,pins,macros))
@@ -77,6 +77,8 @@ $(eval $(call layout_stage,paola_lwr,cts,stitch,flow/cts.tcl flow/clocked.tcl fl
 $(eval $(call layout_stage,paola_lwr,route,cts,flow/route.tcl flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl))
 $(eval $(call layout_stage,paola_lwr,eco,route,flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/eco.tcl flow/antenna_check.tcl flow/paola_lwr/clock_eco.tcl))
 $(eval $(call layout_stage,paola_lwr,finish,eco,flow/finish.tcl flow/clocked.tcl flow/clock_procs.tcl flow/stage_report.tcl $(PARTITION_GDS)))
+# Rehearsal of a metal-only change on the finished top (not part of the release)
+$(eval $(call layout_stage,paola_lwr,metal_trial,finish,flow/metal_trial.tcl flow/clocked.tcl))
 
 .PHONY: place-render_part place-paola_lwr
 place-render_part: build/render_part/layout/place.odb

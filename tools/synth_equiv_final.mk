@@ -46,5 +46,5 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_final_level,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call equiv_netlist,$(level),equiv_final,build/$(level)/final/$(level).v,build/$(level)/layout/finish.odb,equiv-final-$(level))))
 
-# The partition's rehearsal of a metal-only change must keep the function.
-$(eval $(call equiv_netlist,render_part,equiv_metal_trial,build/render_part/layout/metal_trial.v,build/render_part/layout/metal_trial.odb,equiv-metal-trial-render_part))
+# The rehearsal of a metal-only change must keep the function.
+$(foreach level,$(LEVELS),$(eval $(call equiv_netlist,$(level),equiv_metal_trial,build/$(level)/layout/metal_trial.v,build/$(level)/layout/metal_trial.odb,equiv-metal-trial-$(level))))
