@@ -415,10 +415,11 @@ The block passes the sign-off command's release run at both levels (run
 record ``runs/release_1_1.rst``). What the chip team should still know:
 
 - No functional metal-only change has been made with the spare cells yet;
-  the procedure has been rehearsed on the partition with a spare buffer and
-  a spare flop and no change of function. Most clock leaves feed the cell
+  the procedure has been rehearsed at both levels with a spare buffer and a
+  spare flop and no change of function. Most clock leaves feed the cell
   library's fanout limit of 8 clock pins, so a new flop may need a spare
-  inverter as its own leaf driver (specification, "Metal-only changes").
+  buffer or inverter as its own leaf driver (specification, "Metal-only
+  changes").
 - The top's tile-read registers do not share a clock branch with their
   partition, as the clock plan first intended. Flat timing meets hold on
   those paths with 0.286 ns at the fast corner.

@@ -516,14 +516,18 @@ a clock root, chain or SRAM clock net, so that the tree's balance holds. The
 leaf must have the same source as the registers the flop works with (the
 same clock gate, so that the gating holds) and the same number of inverters
 above it, and must feed fewer than 8 clock pins, since the cell library's
-fanout limit of 8 binds the tree. Most leaves already feed 8 (453 of 576
-``clknet_leaf_*`` nets in the partition and 231 of 322 at the top, by a
-one-off reading of release 1.1's DEFs), and under the drain band's clock gate
-all 16 do (``make metal-trial-render_part``). Where no leaf has room, a
-spare inverter of the leaf drivers' kind (``sg13g2_inv_4``) becomes a new
-leaf driver on the net above the register's own leaf driver, if that net
-feeds fewer than 8 pins; the partition's rehearsal did so, and moved the
-register's clock by 0.026 ns at the slow corner.
+fanout limit of 8 binds the tree. Most leaves already feed 8: 453 of 540
+in the partition and 233 of 311 at the top, counting nets that a tree
+buffer or inverter drives and that feed register clock pins alone, and all
+64 under the top's drain-sum capture gate (``make metal-trial-LEVEL`` on
+release 1.1). A leaf with room serves if
+it has a register within 100 um of the new flop, so that the clock wire
+stays short. Otherwise a spare of the function of the register's own leaf
+driver (``sg13g2_buf_8`` for a buffer, ``sg13g2_inv_4`` for an inverter)
+becomes a new leaf driver on the net above that leaf driver, if that net
+feeds fewer than 8 pins. The rehearsals at both levels did so, and moved
+the register's clock by 0.025 and 0.027 ns at the slow corner
+(``runs/metal_trial.rst``).
 
 Two releases are compared layer by layer: the sign-off command's frozen
 check, started from the released DEF with ``keep = ["placement",
@@ -532,8 +536,8 @@ the fill, and an XOR of the two GDS files on the base layers must be empty.
 ``make check-base-layers OLD=... NEW=...`` makes that XOR: every layer of
 either file other than Metal1 to TopMetal1 and Via1 to TopVia1 (their
 numbers read from the kit's stream map) must be the same, tile by tile over
-the flattened top cell. ``make metal-trial-render_part`` rehearses the
-procedure on the partition (run record ``runs/metal_trial.rst``).
+the flattened top cell. ``make metal-trial-LEVEL`` rehearses the procedure
+at each level (run record ``runs/metal_trial.rst``).
 
 Verification
 ------------

@@ -97,19 +97,13 @@ Closed:
 Open:
 - No functional metal-only change has yet been made with the spare cells.
   The procedure in the specification's section "Metal-only changes" has
-  been rehearsed on the partition with a spare buffer and a spare flop and
-  no change of function (runs/metal_trial.rst): base layers unchanged,
-  netlist equivalent, router clean. Every clock leaf under the drain band's
-  gate already feeds the library's limit of 8 clock pins, so the new flop
-  took a spare inverter as its own leaf driver (specification, "Metal-only
-  changes"). A change at the top, hold at the fast corner and the sign-off
-  command's `frozen` check on such a change have not been tried.
-- `make signoff` from a clean clone of `23e9061` rebuilt release 1.1 byte
-  for byte and passed every own check, `render_part` (`SIGNOFF PASS`) and
-  all 862 DRC rules at the top, but failed the top's `record` check: that
-  commit still held release 1.0's figures in runs/signoff.csv, which were
-  renewed in a later commit (runs/release_1_1.rst). A clean `make signoff`
-  of a commit with the renewed record has not been run yet.
+  been rehearsed at both levels with a spare buffer and a spare flop and no
+  change of function, on the register farthest from its nearest cluster
+  (runs/metal_trial.rst): base layers unchanged, netlists equivalent,
+  router clean. Most clock leaves already feed the library's limit of 8
+  clock pins, so each new flop took a spare buffer as its own leaf driver.
+  Hold at the fast corner and the sign-off command's `frozen` check on
+  such a change have not been tried.
 - The top's tile-read registers do not share a clock branch with their
   partition, as the plan had it; flat timing meets hold on those paths with
   0.286 ns at the fast corner (doc/clock_plan.rst).
@@ -145,9 +139,9 @@ both levels through routing and the ECO stage to GDS and runs
 `signoff run --only constrained,exceptions,macros,grid,routing,slack` on
 each, proves each final netlist equal to the RTL, runs the scan shift and
 reset simulations of the routed netlists, the project's own measurements,
-the TopMetal2 check and the spare check, rehearses a metal-only change on
-the partition (base layers compared with the released GDS, the changed
-netlist proved equal to the RTL), and runs the self-tests of every check
+the TopMetal2 check and the spare check, rehearses a metal-only change at
+both levels (base layers compared with the released GDS, the changed
+netlists proved equal to the RTL), and runs the self-tests of every check
 that the project writes.
 
 | target | what it does |
@@ -160,7 +154,7 @@ that the project writes.
 | `make pin-table` | the top's pin table for the integration notes, from the routed DEF |
 | `make check-spares-LEVEL`, `make spare-maps` | the spare check of a routed level, and the pictures of its clusters |
 | `make check-base-layers OLD=a.gds NEW=b.gds` | compares two GDS files of one level on every layer but Metal1 to TopMetal1 and their vias, as a metal-only change must leave them |
-| `make metal-trial-render_part`, `make equiv-metal-trial-render_part` | the rehearsal of a metal-only change on the partition (a spare buffer and a spare flop joined in metal; runs/metal_trial.rst) and the equivalence of its netlist |
+| `make metal-trial-LEVEL`, `make equiv-metal-trial-LEVEL` | the rehearsal of a metal-only change at a level (a spare buffer and a spare flop joined in metal; runs/metal_trial.rst) and the equivalence of its netlist |
 | `make -s run-row RUN=name NOTES="text"` | one row of the run table runs/runs.csv for the layouts in build/, read from the outputs of `make measure` (flat timing, clock skew and worst SRAM clock offset, hold buffers, utilization). New rows of the table are made this way. |
 
 | folder | contents |
