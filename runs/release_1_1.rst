@@ -201,6 +201,32 @@ record: ``23e9061`` still held the figures of release 1.0 in
 it (``36431b6``), and the top's cell area grew by the spares and repair
 cells 2.4% past the recorded one. The release runs, which read the
 committed record, passed the same check on the same layout. ``make
-signoff`` stopped there, so ``make check-ir-sum`` did not run in it. A clean
-``make signoff`` of a commit that holds the record of release 1.1 has not
-been run yet.
+signoff`` stopped there, so ``make check-ir-sum`` did not run in it.
+
+A clean clone of commit ``40f5c45``, which holds release 1.1's record, with
+the locked limits beside it and an empty home folder, was then built by one
+``make signoff`` in 195 minutes (12 cores for each sign-off run), and it
+ended without an error. It rebuilt the DEF, netlist, GDS and SPEF files of
+both levels byte for byte (SHA-256 equal to the working copy's), and every
+own check passed: both final netlists ``EQUIVALENT`` to the RTL, the scan
+shift and reset simulations, flat timing (setup +0.565 ns slow, hold
++0.077 / +0.049 ns fast in func / shift), the clock (skew 0.603 ns,
+insertion 2.354 ns, worst SRAM offset -0.509 ns), utilization 66.53% /
+26.37%, TopMetal2 spacing, current density, the stricter antenna deck
+(0 violations) and the spare check of both levels. Both levels signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS render_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   PASS  drc          3 of 3 items passed, 9088 s
+           deck: ran 862 KLayout rules
+           note: density was not checked
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS paola_lwr: 31 passed; not applicable: frozen, rebuilt, faults
+   ir sum: render_part 0.058% + paola_lwr 0.068% = 0.127% (at most 3.0%) PASS
+
+The top's DRC ran all 862 rules of the kit's deck, the extra rules
+included, in 151 minutes and found no violation; metal density was not
+checked. The commits after ``40f5c45`` add the metal-only rehearsal
+(``runs/metal_trial.rst``), whose stage starts from the finished layout and
+changes nothing that ``make layout`` builds.

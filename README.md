@@ -16,7 +16,9 @@ metal-only fixes (21 in each partition, 23 at the top) and the clock-tree
 fixes that keep every target met with them. Both levels pass the sign-off
 command's release run (`SIGNOFF PASS` for `render_part` and for
 `paola_lwr`, runs/release_1_1.rst), and every check that the project writes
-passes on the same layout. The RTL has been frozen since commit `498414d`
+passes on the same layout. One `make signoff` from a clean clone of
+`40f5c45` rebuilt that layout byte for byte and ended `SIGNOFF PASS` at both
+levels, with every own check and the IR sum passed, in 195 minutes. The RTL has been frozen since commit `498414d`
 and has not changed.
 
 ## Releases
@@ -36,10 +38,10 @@ layout carries no spare cells.
 
 Every figure comes from the layout that `make layout` builds at commit
 `025caec` (release 1.1). Later commits change documents, records, make
-targets and comments, and rebuild the same layout byte for byte (a clean
-clone of `23e9061` and the working copy after the last comment change gave
-identical DEF, netlist and GDS files of both levels). The sign-off rows are the `--release` runs recorded
-in runs/release_1_1.rst; the others come from `make measure` and the
+targets, checks and comments, and rebuild the same layout byte for byte
+(clean clones of `23e9061` and `40f5c45` gave DEF, netlist, GDS and SPEF
+files of both levels identical to the working copy's). The sign-off rows
+are the `--release` runs recorded in runs/release_1_1.rst; the others come from `make measure` and the
 project's checks on that layout. runs/spare_cells.rst gives each figure
 against release 1.0.
 
@@ -93,6 +95,12 @@ Closed:
   netlists loses no bit, and the reset simulation from X leaves no control
   output unknown.
 - The hand-off views (`make handoff`) and the integration notes.
+- `make signoff` from a clean clone of `40f5c45` with the locked limits
+  beside it: `SIGNOFF PASS` at `render_part` (29 passed) and `paola_lwr`
+  (31 passed, DRC with all 862 rules of the kit's deck), every own check
+  and the IR sum (0.127%) passed (runs/release_1_1.rst).
+- A base-layer comparison of two GDS files (`make check-base-layers`) and a
+  rehearsal of a metal-only change at both levels (runs/metal_trial.rst).
 
 Open:
 - No functional metal-only change has yet been made with the spare cells.
