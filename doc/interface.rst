@@ -391,8 +391,10 @@ ends after byte 4 has its access carried out, but its status is lost.
 
 A status with DONE clear means that the access did not take effect, with one
 exception: a write that was carried out just as a core reset began can report
-DONE clear. Writes are idempotent, so the host repeats any access without
-DONE. The six gap bytes cover the longest round trip (both synchronizers, a
+DONE clear. Writes are idempotent, except those that clear a counter or
+STATUS.CLIPPED, so the host repeats any access without DONE. A repeated
+clearing write also clears what was counted or clipped between the two
+writes. The six gap bytes cover the longest round trip (both synchronizers, a
 partition table read and the return), which is under five ``ring_clk`` cycles;
 an access whose node has not finished one access when the next frame's byte 4
 arrives answers BUSY.
@@ -434,10 +436,12 @@ table below does not list read 0 and ignore writes.
      - bit 0 ENABLE: the scene feed is accepted; bits 15:1 read 0
    * - 0x0002
      - STATUS
-     - R
+     - R, write clears bit 3
      - see text
      - bit 0 CLEARING (a partition clears its banks), bit 1 SHOT_READY
-       (as ``dac_shot_ready``), bit 2 PLAYING (a shot is on the DAC)
+       (as ``dac_shot_ready``), bit 2 PLAYING (a shot is on the DAC), bit 3
+       CLIPPED (a DAC code was clipped since the last write to STATUS); bits
+       15:4 read 0
    * - 0x0003
      - TILES_RENDERED
      - R, write clears
@@ -472,6 +476,65 @@ table below does not list read 0 and ignore writes.
 
 A counter that is written in the cycle it would count is cleared; the count is
 lost.
+
+STATUS.CLIPPED
+~~~~~~~~~~~~~~
+
+CLIPPED tells the host that a rendered waveform reached the DAC's full scale,
+so that it can lower the beam weights. The bit is set when the drain-and-sum
+stage forms a DAC code from a bin whose exact sum ``A0 + A1 + A2 + A3`` is
+16,384 or more, that is a code that ``min(16383, ...)`` has clipped (Drain,
+sum and DAC code). A sum of exactly 16,383 gives the code 16,383 and does not
+set it. Every drained tile counts, whether its shot is later played or
+dropped; an all-zero shot for a lost slot has no drain and sets nothing.
+
+The bit stays set until the host writes STATUS (any value; bits 2:0 ignore
+writes) or the core is reset. Bits 2:0 are unchanged by the new bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event at one ``core_clk`` edge
+     - CLIPPED after the edge
+   * - a clipped code is formed
+     - 1
+   * - a write to STATUS is carried out
+     - 0
+   * - both at the same edge
+     - 1: the clip is newer than any read that led to the write, so it is kept
+   * - neither
+     - unchanged
+
+The clipped code is formed one edge before it is written into the shot
+buffer, and the bit is set at that edge. For a drained tile whose shot
+becomes complete at edge S (``dac_shot_ready`` rises at S when that shot is
+the oldest one waiting), the codes of bins 8i to 8i + 7 are formed at edge
+S - 256 + i (i = 0 to 255).
+
+An access to a top register is carried out at the fourth ``core_clk`` edge
+after the ``ring_clk`` edge that samples byte 4 of its frame, if no core edge
+falls within 1 ns after that ring edge (otherwise at the fourth or the
+fifth). A write to STATUS clears the bit at that edge. A read of STATUS
+loads its read data at that same edge, with the value of CLIPPED from before
+the edge, so a read that follows a write to STATUS on the ring returns 0
+unless a code was clipped between the two.
+
+CLIPPED exists from release 1.2 on. Release 1.1 and earlier read bit 3 of
+STATUS as 0 and ignore writes to STATUS.
+
+``core_rst_n`` clears CLIPPED, and the first access that the ring can
+deliver after a core reset (about 15 core cycles after the core leaves
+reset, since the ring answers REFUSED until two ``ring_clk`` cycles after
+the reset ends) reads 0. ``ring_rst_n`` alone leaves CLIPPED as it was: the
+bit lies in the core domain, and the first read after the ring reset
+returns the value held across it.
+
+A write clears every clip before it, including those that came after the
+read that prompted it. A host that lowers the beam weights on CLIPPED
+therefore writes STATUS first, lets the next tiles render and then reads
+it. Release 1.2 keeps ID at 0x4C57 and the block has no revision field, so
+software that relies on CLIPPED must learn the block's release from the
+chip.
 
 Partition tables
 ~~~~~~~~~~~~~~~~
@@ -513,12 +576,14 @@ own domain; both clocks must run while either reset is low.
    * - ``core_rst_n``
      - 4 ``ring_clk`` cycles (200 ns)
      - everything in the core domain except the tables: the feed, tile
-       slots and buffers, shots, playback, counters, CONTROL, the partitions'
-       pipelines; the ring node sees it at once and refuses accesses
+       slots and buffers, shots, playback, counters, CONTROL,
+       STATUS.CLIPPED, the partitions' pipelines; the ring node sees it at
+       once and refuses accesses
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles (200 ns)
      - the ring node: a frame in progress is dropped and
-       ``ring_out_valid`` is 0
+       ``ring_out_valid`` is 0; STATUS.CLIPPED and the other core registers
+       are unchanged
 
 The core minimum covers the ring node dropping an outstanding request (one
 ``ring_clk`` cycle) before the core's request synchronizer leaves reset. The

@@ -154,7 +154,9 @@ Point, Unsigned Integer Conversion).
    * - four-way sum
      - up to 262,140
      - 18
-     - U(18,0), exact
+     - U(18,0), exact; held as two pair sums clipped at 16,384 and their
+       sum (up to 32,768, 16 bits), which reaches 16,384 exactly when the
+       exact sum does
    * - DAC code
      - 0 to 16,383
      - 14
@@ -538,6 +540,147 @@ either file other than Metal1 to TopMetal1 and Via1 to TopVia1 (their
 numbers read from the kit's stream map) must be the same, tile by tile over
 the flattened top cell. ``make metal-trial-LEVEL`` rehearses the procedure
 at each level (run record ``runs/metal_trial.rst``).
+
+Release 1.2: the CLIPPED status bit
+-----------------------------------
+
+Release 1.2 adds STATUS bit 3, CLIPPED, which tells the host that a
+rendered waveform reached the DAC's full scale (interface document,
+STATUS.CLIPPED). It is made as a metal-only change on the base layers of
+release 1.1, with the top's spare cells. The partitions do not change, and
+neither do the frozen RTL and layout scripts: ``make layout`` still builds
+release 1.1, and release 1.2 is built from it.
+
+The change in the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+The patch in ``eco/`` (RTL, reference model and testbench) is applied by
+make to a copy under ``build/eco1/``. In the RTL, the drain-and-sum stage
+gives the register file one more signal, and the register file gets one
+flop:
+
+.. code-block:: text
+
+   bin_clipped[b] = total[b] >= 16384                (b = 0 to 7, the code's own clip)
+   code_clipped   = pair_valid & (bin_clipped[0] | ... | bin_clipped[7])
+   status_write   = top_pending & cfg_write & top_select & (cfg_addr[7:0] == 0x02)
+   clipped       <= code_clipped | (clipped & ~status_write)    reset 0 by the core reset
+   STATUS read    = {12'd0, clipped, playing, shot_ready, clearing}
+
+``pair_valid`` is the enable of the code registers, so ``code_clipped`` is
+high exactly at the edges where a clipped code loads, one edge before the
+code is written into the shot buffer. ``total[b]`` is the sum of the two
+clipped pair sums. It reaches 16,384 exactly when the exact four-way sum
+does, because each pair sum is clipped to 16,384 only when it alone already
+reaches that value.
+
+The change in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage (``flow/paola_lwr/clip_eco.tcl``) opens release 1.1's
+finished top database and builds the logic above from spare cells. It adds,
+removes, resizes and moves no cell, and it routes only the changed nets and
+the tie nets of the spares it uses. Every net is found by the registers and
+ports it serves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - taken from
+   * - ``bin_clipped[b]``
+     - the net in the fan-in of bin b's 14 code registers whose function of
+       the pair registers is ``total[b] >= 16384`` (or its complement), with
+       fewer than 8 loads; ``scripts/clip_taps.py`` finds it by evaluating
+       the cone over the cells' Liberty functions
+   * - ``pair_valid``, ``cfg_addr[7:0]``, ``top_pending``, ``top_select``,
+       ``cfg_write``
+     - the output nets of those registers
+   * - STATUS bit 3 of the read data
+     - the data pin of ``read_data[3]``, which gets a spare ``mux2``
+       ahead of it
+   * - clock of the new flop
+     - see below
+   * - reset of the new flop
+     - a net of the core reset tree, the one that resets the nearest
+       register of the core domain
+
+In gates (``eco/`` gives the RTL, ``flow/paola_lwr/clip_eco.tcl`` the same
+list cell by cell):
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - cells
+     - function
+   * - north
+     - ``nand2(top_pending, top_select)``, ``inv_1(cfg_write)``, two
+       ``nor2``, two ``buf_8``
+     - ``top_read = top_pending & top_select & ~cfg_write`` and
+       ``top_write = top_pending & top_select & cfg_write``, each driven
+       south by a ``buf_8``
+   * - south, by the address registers
+     - ``inv_1`` on bit 1, four ``nor2``, two ``nand2``, one ``nor2``
+     - ``status_address = (cfg_addr[7:0] == 0x02)``
+   * - south
+     - two ``nand2``
+     - ``~status_read = ~(status_address & top_read)``,
+       ``~status_write = ~(status_address & top_write)``
+   * - south, by the bins
+     - four ``nand2``, two ``nor2``, one ``nand2`` (an ``inv_1`` ahead of a
+       bin whose net is high on a clip)
+     - ``clip_any``, the OR of the eight bins, from the nets that are low
+       on a clip
+   * - south, by the flop
+     - ``a22oi(pair_valid, clip_any, clipped, ~status_write)``, ``inv_1``,
+       ``dfrbpq_1``
+     - ``clipped <= code_clipped | (clipped & ~status_write)``
+   * - south, by ``read_data[3]``
+     - ``mux2``: select ``~status_read``, ``clipped`` on input 0, the old
+       data net on input 1
+     - STATUS bit 3 on a read of STATUS, the old data otherwise
+
+Only two nets cross between the bands, each from a ``buf_8``, so the
+registers in the north band get one local load each. The old data net of
+``read_data[3]`` is 0 whenever the STATUS read is selected, since bit 3 of
+STATUS read 0, so the mux adds bit 3 and changes nothing else. Every net
+that the change taps keeps 8 loads or fewer: a register's output net with
+8 loads is tapped behind one of its buffers, the nearest copy with room,
+and the stage stops if there is none. The stage prints the spares it uses
+by cluster and writes them to a list that the spare check reads.
+
+The clip condition is the latest signal of the change (it ends the bins'
+adder), so the flop takes the cluster nearest to the bins' clip nets and
+its output makes the long way to ``read_data[3]`` from the start of the
+cycle. The flop is clocked from a leaf net of the ungated core clock, as
+are the register file's own flops with reset (a gated leaf of the
+drain-and-sum would not let a write to STATUS clear the bit while no drain
+runs), under the rule of section Metal-only changes: a leaf of the same
+source and inverter count with fewer than 8 clock pins and a register
+within 100 um, or else a spare ``buf_8`` (``inv_4`` under an inverter) as
+a new leaf driver on the net above the nearest such leaf, if that net feeds
+fewer than 8 pins; otherwise the stage stops. Its reset is the net that
+resets the nearest flop of the core reset's tree with room, spare flops
+left out, since their resets are tied.
+
+The flop is not on a scan chain, and it is clocked in every shift cycle
+from logic that the chains load, so its state at capture is unknown. Test
+patterns of release 1.2 must treat it as a non-scan cell of unknown state
+and mask ``read_data[3]`` wherever the STATUS read can be selected; release
+1.1's patterns do not hold for release 1.2. A scan test with one capture
+cycle therefore observes none of the stuck-at faults of the clip logic, of
+the flop's data logic, of the STATUS read select and of the mux. The scan
+shift simulation of the changed netlist must still pass every chain,
+because the change adds nothing to the chains.
+
+Release 1.2 is checked as release 1.1 was, with its own sign-off
+configuration (``signoff/paola_lwr_eco1.toml``): the same locked limits, a
+frozen table that starts from release 1.1's top DEF and keeps placement,
+base layers, pins and outline with only Metal1 to TopMetal1 and Via1 to
+TopVia1 free, and goals of no cell added, removed, resized or moved. The
+changed netlist is proved equal to the patched RTL, and the base layers of
+the two GDS files are compared by ``make check-base-layers``.
 
 Verification
 ------------
