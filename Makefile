@@ -8,6 +8,11 @@ rtl_files = $(wildcard $(1)/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard $(
 RTL_render_part := $(call rtl_files,rtl/common) $(call rtl_files,rtl/render_part)
 RTL_paola_lwr := $(RTL_render_part) $(call rtl_files,rtl/top)
 
+# Release 1.2: the top's RTL and testbench with the patch of eco/ applied
+ECO1_PATCH := eco/clip_status.patch
+ECO1_SOURCE := build/eco1/src
+ECO1_RTL := $(patsubst rtl/%,$(ECO1_SOURCE)/rtl/%,$(RTL_paola_lwr))
+
 # Constraints that synthesis reads, with the files that they source
 SDC_render_part := constraints/render_part_func.sdc
 SDC_paola_lwr := constraints/paola_lwr_func.sdc
@@ -23,6 +28,7 @@ include tools/*.mk
 include scripts/measure.mk
 include scripts/layout_checks.mk
 include scripts/integration.mk
+include scripts/eco.mk
 
 # Sign-off command: bench, early checks
 SIGNOFF_CHECKS ?= lock,design,bench,mutants

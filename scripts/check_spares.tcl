@@ -1,5 +1,6 @@
 # Spare cell check of a placed or routed level, run by OpenROAD on its DEF.
-# Environment: LEVEL, DEF, FLOW_DIR, REPORT and, for the top, PARTITION_VIEWS.
+# Environment: LEVEL, DEF, FLOW_DIR, REPORT and, for the top, PARTITION_VIEWS;
+# USED, a list of the spares that a metal-only change uses, if any.
 
 set level $::env(LEVEL)
 source $::env(FLOW_DIR)/$level/settings.tcl
@@ -29,6 +30,22 @@ proc um {value} {
   format %.2f [expr {$value / double($dbu)}]
 }
 
+# Spares that a change uses
+set used [dict create]
+if {[info exists ::env(USED)] && $::env(USED) ne ""} {
+  set channel [open $::env(USED)]
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      dict set used $line 1
+    }
+  }
+  close $channel
+  if {![dict size $used]} {
+    fail "$::env(USED) lists no spare"
+  }
+}
+
 # Spares by cluster, from their names
 set clusters [dict create]
 set spares [dict create]
@@ -47,8 +64,14 @@ foreach inst [$block getInsts] {
 if {![dict size $clusters]} {
   fail "no spare cells in $::env(DEF)"
 }
+foreach name [dict keys $used] {
+  if {![dict exists $spares $name]} {
+    fail "$name is listed as used but is no spare of $::env(DEF)"
+  }
+}
 
-# Whole clusters: the full mix and enough tie cells, every cell fixed
+# Whole clusters: the full mix and enough tie cells, every cell fixed, and
+# none used
 set mix [dict create]
 foreach {master count} $spare_mix {
   dict set mix $master $count
@@ -60,8 +83,12 @@ dict for {cluster cells} $clusters {
   set x 0.0
   set y 0.0
   set cell_count 0
+  set used_count 0
   foreach inst $cells {
     set master [[$inst getMaster] getName]
+    if {[dict exists $used [$inst getName]]} {
+      incr used_count
+    }
     dict incr found $master
     dict incr counts $master
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
@@ -83,18 +110,32 @@ dict for {cluster cells} $clusters {
   }
   if {[llength $short]} {
     fail "cluster $cluster is not whole: [join $short {, }]"
+  } elseif {$used_count} {
+    note "cluster $cluster: $used_count spares used"
   } elseif {$cell_count} {
     lappend whole [list $cluster [expr {$x / $cell_count}] [expr {$y / $cell_count}]]
   }
 }
 
-# Ties and outputs: every spare input on a net driven by a tie cell alone,
-# every spare output open or on a net that only spare inputs read
+# Ties and outputs: every unused spare input on a net driven by a tie cell
+# alone, every unused spare output open or on a net that only spare inputs
+# read; every used spare's inputs driven by logic and its output loaded
 set floating 0
 set loaded 0
+set unconnected 0
+proc drivers_of {net} {
+  set drivers {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      lappend drivers [[[$other getInst] getMaster] getName]
+    }
+  }
+  return $drivers
+}
 foreach name [dict keys $spares] {
   set inst [$block findInst $name]
   set is_tie [expr {[[$inst getMaster] getName] eq $spare_tie}]
+  set is_used [dict exists $used $name]
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} {
@@ -102,18 +143,29 @@ foreach name [dict keys $spares] {
     }
     set net [$iterm getNet]
     set pin "$name/[$mterm getName]"
+    if {$is_used} {
+      if {$net eq "NULL"} {
+        fail "$pin of a used spare is not connected"
+        incr unconnected
+      } elseif {[$mterm getIoType] eq "INPUT"} {
+        set drivers [drivers_of $net]
+        if {![llength [$net getBTerms]] && ([llength $drivers] != 1 || $drivers eq [list $spare_tie])} {
+          fail "$pin of a used spare is on [$net getName], driven by [expr {[llength $drivers] ? [join $drivers {, }] : {nothing}}]"
+          incr unconnected
+        }
+      } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        fail "$pin of a used spare drives nothing"
+        incr unconnected
+      }
+      continue
+    }
     if {[$mterm getIoType] eq "INPUT"} {
       if {$net eq "NULL"} {
         fail "$pin is not connected"
         incr floating
         continue
       }
-      set drivers {}
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          lappend drivers [[[$other getInst] getMaster] getName]
-        }
-      }
+      set drivers [drivers_of $net]
       if {[llength [$net getBTerms]] || $drivers ne [list $spare_tie]} {
         fail "$pin is on [$net getName], which is not driven by one $spare_tie alone"
         incr floating
@@ -206,9 +258,15 @@ foreach inst [$block getInsts] {
     incr beyond
   }
 }
-note "farthest cell from a whole cluster: $farthest_cell at [um $farthest] um (reach $spare_reach um)"
-if {$beyond} {
-  fail "$beyond cells lie farther than $spare_reach um from a whole spare cluster"
+# After a change, the reach of the clusters left whole is stated, not held
+# to the limit
+if {[dict size $used]} {
+  note "farthest cell from a whole unused cluster: $farthest_cell at [um $farthest] um, $beyond cells beyond $spare_reach um"
+} else {
+  note "farthest cell from a whole cluster: $farthest_cell at [um $farthest] um (reach $spare_reach um)"
+  if {$beyond} {
+    fail "$beyond cells lie farther than $spare_reach um from a whole spare cluster"
+  }
 }
 
 # Counts by type
@@ -222,6 +280,9 @@ foreach master [lsort [dict keys $counts]] {
   note [format "  %-20s %5d" $master [dict get $counts $master]]
 }
 note "inputs not tied: $floating, outputs that drive a cell or port: $loaded"
+if {[dict size $used]} {
+  note "[dict size $used] spares used, pins of used spares not connected: $unconnected"
+}
 
 set verdict [expr {$failures ? "FAIL" : "PASS"}]
 lappend lines "spares $level: $verdict"

@@ -359,3 +359,8 @@ puts $summary [format "%s %s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_th
                  $mode $corner $setup_wns $setup_tns $hold_wns $hold_ths [worst_crossing max] [worst_crossing min] $status]
 close $summary
 puts "flat timing $run: $status [join $failures {, }]"
+
+# Further path reports of the same session, such as those of a change
+if {[info exists ::env(EXTRA_REPORT)] && $::env(EXTRA_REPORT) ne ""} {
+  source $::env(EXTRA_REPORT)
+}

@@ -214,3 +214,11 @@ check-base-layers-selftest: scripts/base_layers.py
 	$(call pg_expect_status,1,$(BASE_LAYERS) $(BASE_SELFTEST)/base.gds $(BASE_SELFTEST)/unreadable.gds,$(BASE_SELFTEST)/unreadable.log,cannot read)
 	$(call pg_expect_status,1,$(PG_CHECK_PYTHON) scripts/base_layers.py --map $(BASE_SELFTEST)/base.gds $(BASE_SELFTEST)/base.gds $(BASE_SELFTEST)/base.gds,$(BASE_SELFTEST)/bad_map.log,cannot read the layer map)
 	@echo "check-base-layers-selftest: the metal change passed; the moved cell, TopMetal2, contact, empty, unreadable file and map failed"
+
+# Release 1.2: the spares that the change uses are connected, the rest tied
+.PHONY: check-spares-eco1
+check-spares-eco1: build/eco1/layout/clip_eco.odb scripts/check_spares.tcl
+	@mkdir -p $(SPARE_CHECK_DIR)
+	USED=build/eco1/final/spares_used.txt $(call spare_check,paola_lwr,build/eco1/final/paola_lwr.def,$(SPARE_CHECK_DIR)/eco1.rpt) \
+	  > $(SPARE_CHECK_DIR)/eco1.log 2>&1 || { tail -20 $(SPARE_CHECK_DIR)/eco1.log; exit 1; }
+	@cat $(SPARE_CHECK_DIR)/eco1.rpt
