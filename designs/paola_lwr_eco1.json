@@ -65,7 +65,8 @@
       "+test=feed",
       "+test=trigger",
       "+test=ring",
-      "+test=reset"
+      "+test=reset",
+      "+test=clip"
     ]
   },
   "spec": "doc/interface.rst",

@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who reported only faults that they could show
 with a failing case. A second reading of the plan later added three cases
 (R2-1 to R2-3), a reading of the first full layout added seven (F-1 to
-F-7), and a reading of release 1.0 three more (F-8 to F-10). The table keeps each finding with the fix and the test or run
+F-7), a reading of release 1.0 three more (F-8 to F-10), and a comparison
+of releases 1.0 and 1.1 one more (F-11). The table keeps each finding with the fix and the test or run
 that covers it. Bench runs are named by their ``+test`` plusarg
 (``tb/paola_tb.sv``).
 
@@ -262,3 +263,140 @@ that covers it. Bench runs are named by their ``+test`` plusarg
      - They now state what was run, by which target, and what it showed.
      - A search of the repository for first-person accounts of work,
        before release 1.1.
+   * - F-11
+     - Between releases 1.0 and 1.1 the partition's worst static drop fell
+       from 0.098% to 0.059% and the top's worst current density from 0.31
+       to 0.17 of the limit, on the same grids and with 1.6% less power, and
+       no record said why.
+     - minor
+     - None in the design. Both releases were measured the same way, both
+       figures are right for their layout and far inside the limits. Each
+       worst point lies behind a single short link in the IR analysis's
+       model of a Metal1 rail, where a cell's pin meets the rail, and which
+       cells stand there changed with the placement. The mean and the
+       percentiles of the drop moved by under 10%, and the run record now
+       gives them beside the worst.
+     - The partition's ``power`` and ``ir`` groups on the layout of
+       ``a77790e``, rebuilt byte for byte, and on that of ``025caec``, which
+       gave the recorded drops to the last digit, and the current files of
+       both releases' top IR runs read by ``scripts/current_density.py``
+       (run record ``runs/spare_cells.rst``).
+
+Release 1.2
+-----------
+
+The plan of release 1.2 (the specification's section "Release 1.2: the
+CLIPPED status bit" and the interface's "STATUS.CLIPPED") went through the
+same review, by a reviewer who had only the specification and the interface
+document. The first plan gave the gates in prose; the findings below led to
+the gate table that the specification now has and that the ECO stage
+builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - The STATUS decode as first written (nor2 and nand2 on the address,
+       ``top_pending`` and ``top_select``, then ``nand2`` and ``nor2`` with
+       ``cfg_write``) cannot be built without more inverters, and either
+       polarity read into it gives a wrong function: ID reads 0x4C5F with
+       CLIPPED set, or a write to CONTROL clears CLIPPED.
+     - moderate
+     - The north band forms ``top_read`` and ``top_write``, the south band
+       ``status_address``, and two ``nand2`` give the active-low STATUS read
+       and write; the mux takes the read on its select with ``clipped`` on
+       input 0. The specification lists the gates band by band.
+     - ``make equiv-eco1`` (the changed top proved equal to the patched
+       RTL) and its self-test; the sign-off command's ``equiv`` and ``rtl``
+       checks of ``paola_lwr-eco1``; bench run ``clip`` (writes to STATUS
+       leave CONTROL, the counters and the tables as they were).
+   * - C-2
+     - ``top_pending``, ``top_select`` and ``cfg_write`` would each run over
+       1.6 mm from the north band as loads on the registers' outputs, about
+       420 fF each.
+     - moderate
+     - Only ``top_read`` and ``top_write`` cross, each from a spare
+       ``buf_8`` beside the north band's gates; the registers get one local
+       load each.
+     - Flat timing of release 1.2 (``make eco1-paths``): the north band's
+       paths into the new flop and into ``read_data[3]``; the sign-off
+       command's ``electrical`` check.
+   * - C-3
+     - The new flop is clocked in every shift cycle from logic that the
+       chains load, so at capture it is not at its reset value; a pattern
+       that reads STATUS captures an unknown into ``read_data[3]``.
+     - moderate
+     - The specification and the integration notes state that release 1.2's
+       patterns treat the flop as a non-scan cell of unknown state and mask
+       ``read_data[3]`` where the STATUS read can be selected, and list the
+       faults that scan no longer observes.
+     - No pattern set is generated in this project; ``make
+       netlist-sim-eco1`` shows that every chain still shifts.
+   * - C-4
+     - Only the clip taps and the clock leaf were held to 8 loads; the
+       reset net and the register outputs were taken as found.
+     - minor
+     - Every tapped net is held to 8 loads: a full net is tapped behind one
+       of its buffers, the nearest copy with room, and the stage stops if
+       there is none, as it does when neither clock option exists.
+     - The ECO stage's load check of every changed net; the sign-off
+       command's ``electrical`` check.
+   * - C-5
+     - The edge at which a clipped code forms, S - 256 + i, cannot be seen
+       at the ports when the shot is not the oldest waiting one or is
+       dropped before it completes.
+     - minor
+     - The interface gives S only for a shot that is the oldest waiting one;
+       the bench aims its same-edge cases at such shots.
+     - Bench run ``clip``.
+   * - C-6
+     - An access in the first cycle after a core reset cannot happen: the
+       ring answers REFUSED for two ``ring_clk`` cycles after the reset.
+     - minor
+     - The interface names the first access that the ring can deliver after
+       a core reset, about 15 core cycles after the core leaves reset.
+     - Bench run ``clip`` (a STATUS read as the first access after each
+       reset).
+   * - C-7
+     - A write to STATUS also clears clips that came after the read that
+       prompted it, and a repeated write is not idempotent.
+     - minor
+     - Kept, as the register is specified; the interface says so, gives the
+       host's order (write, render, read) and names the clearing writes as
+       the exception to idempotence.
+     - The interface document; bench run ``clip`` (a write clears the
+       bit, and a read in the next frame sees 0).
+   * - C-8
+     - The format table gave the four-way sum as 18 bits exact, while the
+       drain-and-sum stage holds two clipped pair sums and a 16-bit total;
+       a test that read bit 14 alone would miss a total of 32,768.
+     - minor
+     - The format table gives the held form; the bench covers sums of
+       16,383 and 16,384, both pair sums at full scale (a total of 32,768)
+       and 16,384 from one partition alone.
+     - Bench run ``clip``.
+   * - C-9
+     - Software cannot tell release 1.2 from release 1.1: ID is unchanged
+       and release 1.1 reads bit 3 as 0.
+     - minor
+     - None in metal: the block has no revision field, and a new one would
+       take more spares and a change of ID. The interface and the
+       integration notes say that the chip must give the block's release.
+     - Not testable in the block.
+   * - C-10
+     - Items left undefined: what ``top_select`` decodes, the edge at which
+       ``read_data`` loads, how the spare flop meets the RTL register in the
+       equivalence proof, and whether spare flops could be taken as the
+       nearest register for the reset and clock.
+     - minor
+     - The interface gives the top registers as 0x0000 to 0x00FF and the
+       edge of a read; the proof pairs registers by function, not by name;
+       the stage leaves spare cells out of its reset and clock searches.
+     - ``make equiv-eco1``; the ECO stage's report of the reset and clock
+       it took.

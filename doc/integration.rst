@@ -325,6 +325,14 @@ No chain needs a lockup latch, because each shifts on one clock. If the chip
 joins chains, a ring_clk chain must not be joined to a core_clk chain without
 one.
 
+From release 1.2 on, STATUS.CLIPPED is held in a spare flop that is on no
+chain (``spare_06_dfrbpq_1_0`` at the top). It is clocked in every shift
+cycle from logic that the chains load, so its state at capture is unknown.
+Test patterns for release 1.2 must treat it as a non-scan cell of unknown
+state and mask the capture of ``u_register_file.read_data[3]`` wherever a
+STATUS read can be selected; release 1.1's patterns do not hold for release
+1.2. The chains themselves are the same in both releases.
+
 Spare cells
 -----------
 
@@ -369,11 +377,20 @@ and ECO steps must not move them. A metal-only fix inside the block is made
 on the block's layout and released as a new version of it (specification,
 chapter "Spare cells").
 
+Release 1.2 uses 27 of the top's spares for STATUS.CLIPPED, in clusters 01
+to 03, 05 to 07, 15 and 16 (``build/eco1/final/spares_used.txt`` lists
+them, run record ``runs/clip_status_eco.rst``). Those spares now carry
+logic, and their tie connections are gone. The partitions' spares and the
+top's other 456 spares are unused, tied and open, as before; 15 of the
+top's 23 clusters are still whole.
+
 Views
 -----
 
-``make handoff`` writes the views of both levels to ``build/handoff/``, from
-the routed databases and the flat timing reports:
+``make handoff`` writes the views of release 1.2 to ``build/handoff/``, from
+the routed databases and the flat timing reports (``make handoff
+HANDOFF_RELEASE=1.1`` writes release 1.1's to ``build/handoff_1_1/``). The
+partition's views are the same in both releases:
 
 .. list-table::
    :header-rows: 1
@@ -403,23 +420,23 @@ corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V,
 -40 C). The kit's fast Liberty of the SRAMs is for -55 C, against -40 C for
 the cells, and every fast-corner view and figure is therefore an estimate.
 
-To rebuild the views from a clean checkout, ``make layout`` builds both
-levels to GDS, ``make flat-timing`` writes the flat timing reports and
-``make handoff`` collects the folder. The IR reports are those of the last
-``make signoff``.
+To rebuild the views from a clean checkout, ``make release-1.2`` builds
+both levels to GDS and release 1.2's top from them, and ``make handoff``
+writes the flat timing reports and collects the folder. The IR reports are
+those of the last ``make signoff``.
 
 Open items
 ----------
 
-The block passes the sign-off command's release run at both levels (run
-record ``runs/release_1_1.rst``). What the chip team should still know:
+Release 1.1 passes the sign-off command's release run at both levels (run
+record ``runs/release_1_1.rst``); release 1.2's runs are recorded in
+``runs/release_1_2.rst``. What the chip team should still know:
 
-- No functional metal-only change has been made with the spare cells yet;
-  the procedure has been rehearsed at both levels with a spare buffer and a
-  spare flop and no change of function. Most clock leaves feed the cell
-  library's fanout limit of 8 clock pins, so a new flop may need a spare
-  buffer or inverter as its own leaf driver (specification, "Metal-only
-  changes").
+- Release 1.2 adds STATUS.CLIPPED (interface document). ID stays 0x4C57 and
+  the block has no revision field, so software that relies on the bit must
+  learn the block's release from the chip. Release 1.1 reads the bit as 0.
+- Release 1.2's scan patterns must mask ``read_data[3]`` as described under
+  Scan.
 - The top's tile-read registers do not share a clock branch with their
   partition, as the clock plan first intended. Flat timing meets hold on
   those paths with 0.286 ns at the fast corner.

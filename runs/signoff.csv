@@ -13,6 +13,20 @@ paola_lwr,setup_slack_ns,0.564505
 paola_lwr,synth_cells,6088
 paola_lwr,timed_endpoints,11894
 paola_lwr,wire_length_um,1.93103e+06
+paola_lwr-eco1,bench_cycles_per_shot,516
+paola_lwr-eco1,cell_area_um2,273229
+paola_lwr-eco1,core_area_um2,6.03861e+06
+paola_lwr-eco1,die_area_um2,6.95699e+06
+paola_lwr-eco1,excepted_endpoints,208
+paola_lwr-eco1,exceptions,12
+paola_lwr-eco1,hold_slack_ns,0.046804
+paola_lwr-eco1,max_delays_ns,96.666
+paola_lwr-eco1,period_ns,6.666
+paola_lwr-eco1,power_mw,170.21
+paola_lwr-eco1,setup_slack_ns,0.284188
+paola_lwr-eco1,synth_cells,6154
+paola_lwr-eco1,timed_endpoints,11898
+paola_lwr-eco1,wire_length_um,1.94368e+06
 render_part,bench_cycles_per_shot,516
 render_part,cell_area_um2,505978
 render_part,core_area_um2,1.20813e+06

@@ -194,6 +194,60 @@ runs, with the arguments of ``make check-current-density-LEVEL``, and the
 target's own IR runs in the clean ``make signoff`` of ``runs/release_1_1.rst``
 gave the same worst figure.
 
+The lower drop and current density of release 1.1 are not an effect of the
+spares. Both grids are the same as on release 1.0, the IR runs were set up
+the same way, and the 0.61 mW less power is all clock power. The partition's
+layout of ``a77790e`` was rebuilt, byte for byte equal to release 1.0, and
+the ``power`` and ``ir`` groups were run on it and on the layout of
+``025caec`` (``signoff run signoff/render_part.toml --only power,ir``). They
+gave the recorded drops to the last digit, 0.098083% and 0.0585%, and show
+that the drop at the partition's supply pins hardly changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - VDD drop at the cells' pins
+     - release 1.0
+     - release 1.1
+   * - mean
+     - 0.102 mV
+     - 0.097 mV
+   * - 99th percentile
+     - 0.343 mV
+     - 0.338 mV
+   * - 99.9th percentile
+     - 0.521 mV
+     - 0.478 mV
+   * - worst
+     - 1.177 mV
+     - 0.702 mV
+
+The worst point of each release is the west end of one Metal1 rail, beyond
+the first via stack at x = 50.96 um. The IR solver joins that stretch to the
+rest of the rail through a link into a cell's pin whose ends are 5 to 10 nm
+apart, and the drop across it is what a Metal1 piece that narrow gives,
+about 18 ohm. The drawn rail is one 0.44 um
+followpin across the partition, under 1 ohm over the same few microns. On
+release 1.0 the link at x = 41.06 um on the rail at y = 725.76 um carried
+28.1 uA, 15.5 uA of it for ``clkbuf_leaf_2_clock_band_a``, and added
+0.51 mV. On release 1.1 the worst link, at x = 35.70 um on the rail at
+y = 325.08 um, carries 17.2 uA of flops and adds 0.32 mV. Where such links
+fall depends on the cells along each rail, so any placement change can move
+the worst drop either way.
+
+The top's worst current density has the same kind of cause. On release 1.0
+the core clock's root buffer ``clkbuf_0_core_clk`` (sg13g2_buf_16, 55 uA) sat
+on the VDD rail at y = 2010.96 um under ``u_tile_writer.g_buffer[2]``. The
+solver took its current and its neighbours', 81 uA in all, to the via stack
+at x = 1674.80 um through one link into the next cell's 0.26 um pin, which
+gave 0.31 of the limit. On the rail beside it the same current is 0.19. The
+clock tree of release 1.1 has no such buffer there, and its worst link
+carries 44 uA at the end of ``clkbuf_1_0__f_core_clk``. Elsewhere the top's
+segments are alike at both releases, with the 99.99th percentile at 0.13 of
+the limit on each. The top was not run again on release 1.0, and its figures
+come from the current files of the ``make check-current-density-paola_lwr``
+run on that layout.
+
 Cost of the spares
 ------------------
 

@@ -100,3 +100,7 @@ eco1-paths: $(ECO1_MEASURE_IN)/paola_lwr/final/paola_lwr.def build/eco1/clip_tap
 	  $(call measure_flat,$(firstword $(subst _, ,$(run))),$(lastword $(subst _, ,$(run))),build/eco1/paths/release_1_2,build/eco1/final/paola_lwr.v,build/eco1/final/paola_lwr.spef);)
 	@for run in $(ECO1_PATH_RUNS); do for release in release_1_1 release_1_2; do \
 	  echo "$$release $$run"; cat build/eco1/paths/$$release/$${run}_eco1.txt; done; done
+
+.PHONY: flat-timing-eco1
+flat-timing-eco1: $(ECO1_MEASURE_IN)/paola_lwr/final/paola_lwr.def
+	$(MAKE) flat-timing MEASURE_IN=$(ECO1_MEASURE_IN) MEASURE_OUT=$(ECO1_MEASURE_OUT)

@@ -222,3 +222,13 @@ check-spares-eco1: build/eco1/layout/clip_eco.odb scripts/check_spares.tcl
 	USED=build/eco1/final/spares_used.txt $(call spare_check,paola_lwr,build/eco1/final/paola_lwr.def,$(SPARE_CHECK_DIR)/eco1.rpt) \
 	  > $(SPARE_CHECK_DIR)/eco1.log 2>&1 || { tail -20 $(SPARE_CHECK_DIR)/eco1.log; exit 1; }
 	@cat $(SPARE_CHECK_DIR)/eco1.rpt
+
+# The check must fail when the list names a spare that is still tied
+.PHONY: check-spares-eco1-selftest
+check-spares-eco1-selftest: build/eco1/layout/clip_eco.odb scripts/check_spares.tcl
+	@mkdir -p $(SPARE_CHECK_DIR)/selftest
+	{ cat build/eco1/final/spares_used.txt; echo spare_00_nand2_1_0; } > $(SPARE_CHECK_DIR)/selftest/used_tied.txt
+	! USED=$(SPARE_CHECK_DIR)/selftest/used_tied.txt $(call spare_check,paola_lwr,build/eco1/final/paola_lwr.def,$(SPARE_CHECK_DIR)/selftest/used_tied.rpt) \
+	  > $(SPARE_CHECK_DIR)/selftest/used_tied.log 2>&1
+	grep -q "^FAIL spare_00_nand2_1_0/A of a used spare is on .*, driven by sg13g2_tielo" $(SPARE_CHECK_DIR)/selftest/used_tied.rpt
+	@echo "check-spares-eco1-selftest: a listed spare that is still tied failed"

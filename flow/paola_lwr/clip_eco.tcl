@@ -400,6 +400,18 @@ foreach inst [$block getInsts] {
 }
 
 # Only the changed nets are routed again
+proc wire_um {nets} {
+  global units
+  set total 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      incr total [$wire getLength]
+    }
+  }
+  return [expr {$total / double($units)}]
+}
+set wire_before [wire_um $changed]
 global_route -start_incremental
 foreach net $changed {
   set wire [$net getWire]
@@ -410,7 +422,8 @@ foreach net $changed {
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $out_dir/clip_eco_drc.rpt -droute_end_iter 64
 global_connect
-puts "clip_eco: [llength $changed] nets routed again"
+puts [format "clip_eco: %d nets routed again, their wire %.1f um before and %.1f um after" \
+  [llength $changed] $wire_before [wire_um $changed]]
 
 set after {}
 foreach inst [$block getInsts] {
