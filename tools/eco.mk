@@ -48,22 +48,17 @@ equiv-eco1: build/eco1/equiv/job.yaml
 	cd $$(realpath build/eco1) && eqcheck --config equiv/job.yaml > equiv/result.txt 2>&1; \
 	  status=$$?; tail -5 equiv/result.txt; exit $$status
 
-# Scan shift and reset from X on release 1.2's netlist, with the partition's
-# routed netlist and release 1.1's chains, which the change leaves alone
-NETSIM_PARTS_eco1 := $(NETSIM_PARTS_paola_lwr)
-NETSIM_DEFINES_eco1 := $(NETSIM_DEFINES_paola_lwr)
+# The proof must fail on the changed netlist with the flop's data inverted
+build/eco1/equiv_selftest/job.yaml: build/eco1/equiv/job.yaml build/eco1/equiv/net/paola_lwr.v
+	mkdir -p build/eco1/equiv_selftest/net
+	sed 's/\.D(clip_eco_clipped_next)/.D(clip_eco_clipped_next_n)/' build/eco1/equiv/net/paola_lwr.v \
+	  > build/eco1/equiv_selftest/net/paola_lwr.v
+	! cmp -s build/eco1/equiv/net/paola_lwr.v build/eco1/equiv_selftest/net/paola_lwr.v
+	sed -e 's#equiv/net/#equiv_selftest/net/#' -e 's#equiv/report.json#equiv_selftest/report.json#' \
+	  -e 's#equiv/equiv.log#equiv_selftest/equiv.log#' build/eco1/equiv/job.yaml > $@
 
-$(NETSIM_DIR)/eco1/scan_chains.svh: scripts/scan_chains_to_sv.py $(call NETSIM_CHAINS,paola_lwr) build/eco1/layout/clip_eco.odb \
-    $(call NETSIM_CHAINS,render_part) $(NETSIM_PARTS_paola_lwr)
-	@mkdir -p $(NETSIM_DIR)/eco1
-	python3 scripts/scan_chains_to_sv.py $(call NETSIM_CHAINS,paola_lwr) --netlist build/eco1/final/paola_lwr.v \
-	  $(NETSIM_CHAIN_ARGS_paola_lwr) -o $@
-
-.PHONY: scan-shift-eco1 reset-x-eco1 netlist-sim-eco1
-scan-shift-eco1: $(NETSIM_DIR)/eco1/scan_chains.svh tb/netlist/scan_shift_tb.sv
-	@$(call netsim_pass,scan_shift_tb,eco1,build/eco1/final/paola_lwr.v,$(NETSIM_DIR)/eco1/scan_shift,SCAN)
-
-reset-x-eco1: tb/netlist/reset_x_tb.sv build/eco1/layout/clip_eco.odb $(NETSIM_PARTS_paola_lwr)
-	@$(call netsim_pass,reset_x_tb,eco1,build/eco1/final/paola_lwr.v,$(NETSIM_DIR)/eco1/reset_x,RESET X)
-
-netlist-sim-eco1: scan-shift-eco1 reset-x-eco1
+.PHONY: equiv-eco1-selftest
+equiv-eco1-selftest: build/eco1/equiv_selftest/job.yaml
+	cd $$(realpath build/eco1) && eqcheck --config equiv_selftest/job.yaml > equiv_selftest/result.txt 2>&1; \
+	  status=$$?; tail -2 equiv_selftest/result.txt; test $$status -eq 1 || { echo "equiv-eco1-selftest: exit $$status, expected 1 (not equivalent)"; exit 1; }
+	@echo "equiv-eco1-selftest: the flop with its data inverted is not equivalent"

@@ -1,7 +1,27 @@
 # Hand-off views of both levels for the chip, from the routed databases
 
+# Release 1.2 by default: its top is release 1.1's with the metal-only
+# change; HANDOFF_RELEASE=1.1 gives release 1.1's views in their own folder.
+HANDOFF_RELEASE ?= 1.2
+ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF_DIR := build/handoff
 HANDOFF_LOGS := build/handoff_logs
+HANDOFF_TOP_DATABASE := build/eco1/layout/clip_eco.odb
+HANDOFF_TOP_FINAL := build/eco1/final/paola_lwr
+HANDOFF_TOP_SIGNOFF := build/signoff/paola_lwr_eco1
+HANDOFF_FLAT_TIMING := flat-timing-eco1
+HANDOFF_MEASURE_OUT := build/eco1/measure
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_DIR := build/handoff_1_1
+HANDOFF_LOGS := build/handoff_1_1_logs
+HANDOFF_TOP_DATABASE := build/paola_lwr/layout/finish.odb
+HANDOFF_TOP_FINAL := build/paola_lwr/final/paola_lwr
+HANDOFF_TOP_SIGNOFF := build/signoff/paola_lwr
+HANDOFF_FLAT_TIMING := flat-timing
+HANDOFF_MEASURE_OUT = $(MEASURE_OUT)
+else
+$(error HANDOFF_RELEASE is 1.1 or 1.2)
+endif
 HANDOFF_LEVELS := render_part paola_lwr
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
@@ -13,8 +33,9 @@ HANDOFF_SDC_FILES := $(wildcard constraints/*.sdc)
 # the rules below need it as they are read.
 PARTITION_VIEWS ?= build/render_part/views
 
-handoff_database = build/$(1)/layout/finish.odb
-handoff_final = build/$(1)/final/$(1)
+handoff_database = $(if $(filter paola_lwr,$(1)),$(HANDOFF_TOP_DATABASE),build/$(1)/layout/finish.odb)
+handoff_final = $(if $(filter paola_lwr,$(1)),$(HANDOFF_TOP_FINAL),build/$(1)/final/$(1))
+handoff_signoff = $(if $(filter paola_lwr,$(1)),$(HANDOFF_TOP_SIGNOFF),build/signoff/$(1))
 
 # One layout-tool session of flow/handoff.tcl
 # $(1) level, $(2) view, $(3) output file, $(4) further environment
@@ -106,15 +127,14 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 # Flat timing must have passed. The IR reports are taken where a sign-off run
 # has left them, and the README lists those that are missing.
 .PHONY: handoff-reports
-handoff-reports: flat-timing
+handoff-reports: $(HANDOFF_FLAT_TIMING)
 	@rm -rf $(HANDOFF_DIR)/timing $(HANDOFF_DIR)/ir
 	@mkdir -p $(HANDOFF_DIR)/timing
-	cp $(MEASURE_OUT)/flat_timing.txt $(foreach run,$(MEASURE_RUNS),$(addprefix $(MEASURE_OUT)/timing/$(run),.txt .rpt .paths .log)) \
+	cp $(HANDOFF_MEASURE_OUT)/flat_timing.txt $(foreach run,$(MEASURE_RUNS),$(addprefix $(HANDOFF_MEASURE_OUT)/timing/$(run),.txt .rpt .paths .log)) \
 	  $(HANDOFF_DIR)/timing/
-	@for level in $(HANDOFF_IR_LEVELS); do \
-	  if [ -d build/signoff/$$level/ir ]; then mkdir -p $(HANDOFF_DIR)/ir && cp -r build/signoff/$$level/ir $(HANDOFF_DIR)/ir/$$level; \
-	  else echo "no IR reports of $$level in build/signoff/$$level/ir"; fi; \
-	done
+	@$(foreach level,$(HANDOFF_IR_LEVELS),\
+	  if [ -d $(call handoff_signoff,$(level))/ir ]; then mkdir -p $(HANDOFF_DIR)/ir && cp -r $(call handoff_signoff,$(level))/ir $(HANDOFF_DIR)/ir/$(level); \
+	  else echo "no IR reports of $(level) in $(call handoff_signoff,$(level))/ir"; fi;)
 
 # Caveats that only the view sessions' logs show: a partition view timed
 # without the extracted wires, and a top view without the exceptions that end
@@ -145,7 +165,7 @@ HANDOFF_README_INPUTS = $(HANDOFF_LOGS)/render_part_antenna.txt $(HANDOFF_LOGS)/
 handoff: $(HANDOFF_FILES) $(HANDOFF_README_INPUTS) handoff-reports scripts/handoff_readme.py
 	$(HANDOFF_PYTHON) scripts/handoff_readme.py --dir $(HANDOFF_DIR) \
 	  --target gds=handoff-gds --target netlist=handoff-netlists --target lef=handoff-lef --target lib=handoff-lib \
-	  --target spef=handoff-spef --target sdc=handoff-sdc --target timing=flat-timing --target ir=handoff-reports \
+	  --target spef=handoff-spef --target sdc=handoff-sdc --target timing=$(HANDOFF_FLAT_TIMING) --target ir=handoff-reports \
 	  --ir-levels "$(HANDOFF_IR_LEVELS)" --rules $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner-libs $(corner) "$(call handoff_corner_libs,$(corner))") \
 	  --antenna $(HANDOFF_LOGS)/render_part_antenna.txt --antenna $(HANDOFF_LOGS)/paola_lwr_antenna.txt \
