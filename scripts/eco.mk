@@ -104,3 +104,10 @@ eco1-paths: $(ECO1_MEASURE_IN)/paola_lwr/final/paola_lwr.def build/eco1/clip_tap
 .PHONY: flat-timing-eco1
 flat-timing-eco1: $(ECO1_MEASURE_IN)/paola_lwr/final/paola_lwr.def
 	$(MAKE) flat-timing MEASURE_IN=$(ECO1_MEASURE_IN) MEASURE_OUT=$(ECO1_MEASURE_OUT)
+
+# Picture of release 1.2's top: unused spares red, the change's spares blue
+.PHONY: spare-map-eco1
+spare-map-eco1: build/eco1/layout/clip_eco.odb scripts/spare_map.py
+	@mkdir -p build/measure/spares
+	$(PG_CHECK_PYTHON) scripts/spare_map.py --def build/eco1/final/paola_lwr.def $(addprefix --lef ,$(SPARE_MAP_LEFS_paola_lwr)) \
+	  --um-per-pixel $(SPARE_MAP_STEP_paola_lwr) --used build/eco1/final/spares_used.txt --png build/measure/spares/paola_lwr_eco1_spares.png

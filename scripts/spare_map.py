@@ -11,6 +11,7 @@ BACKGROUND = (250, 250, 250)
 MACRO = (170, 180, 200)
 OUTLINE = (40, 40, 40)
 SPARE = (210, 0, 0)
+USED = (0, 90, 220)
 
 
 def fail(message):
@@ -65,7 +66,16 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--um-per-pixel", type=float, default=2.0)
+    parser.add_argument("--used", help="list of the spares that a change uses, drawn in blue")
     args = parser.parse_args()
+    used_names = set()
+    if args.used:
+        try:
+            used_names = {line.strip() for line in open(args.used) if line.strip() and not line.startswith("#")}
+        except OSError as error:
+            fail(f"cannot read {args.used}: {error}")
+        if not used_names:
+            fail(f"{args.used} lists no spare")
 
     die, scale, placed = read_def(args.def_path)
     sizes = read_sizes(args.lef)
@@ -98,7 +108,7 @@ def main():
                 for column in columns:
                     pixels[row][column] = MACRO
         elif name.startswith(args.prefix):
-            spares.append(box)
+            spares.append((box, name in used_names))
         else:
             rows, columns = pixel_range(*box)
             share = size_x * size_y / (step * step * max(1, len(rows) * len(columns)))
@@ -112,21 +122,25 @@ def main():
                 pixels[row][column] = (level, level, level)
     if not spares:
         fail(f"no cell named {args.prefix}* in {args.def_path}")
-    for x0, y0, x1, y1 in spares:
+    found = {name for name, *_ in placed} & used_names
+    if found != used_names:
+        fail(f"not in {args.def_path}: {', '.join(sorted(used_names - found)[:5])}")
+    # Used spares last, so that they stay visible over their cluster
+    for (x0, y0, x1, y1), used in sorted(spares, key=lambda item: item[1]):
         middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
         half = max(step * 1.5, (x1 - x0) / 2)
         rows, columns = pixel_range(min(x0, middle_x - half), min(y0, middle_y - half),
                                     max(x1, middle_x + half), max(y1, middle_y + half))
         for row in rows:
             for column in columns:
-                pixels[row][column] = SPARE
+                pixels[row][column] = USED if used else SPARE
 
     for column in range(width):
         pixels[0][column] = pixels[height - 1][column] = OUTLINE
     for row in range(height):
         pixels[row][0] = pixels[row][width - 1] = OUTLINE
     write_png(args.png, width, height, pixels)
-    print(f"spare map: {len(spares)} spare cells, {args.png}")
+    print(f"spare map: {len(spares)} spare cells, {len(used_names)} of them used, {args.png}")
 
 
 if __name__ == "__main__":

@@ -10,16 +10,27 @@ hardened render partition, `render_part`, and 24 SRAMs in all.
 
 ![paola_lwr routed, with its four render partitions](doc/paola_lwr_routed.png)
 
+**Release 1.2** is release 1.1 with one metal-only change: STATUS bit 3,
+CLIPPED, which tells the host that a rendered waveform reached the DAC's
+full scale (doc/interface.rst, STATUS.CLIPPED). It is built from 27 of the
+top's spare cells and new wiring by a scripted stage on release 1.1's
+routed top (`make release-1.2`, runs/clip_status_eco.rst); no cell is
+added, removed, resized or moved, the base layers of the two GDS files are
+the same, and the partitions are those of release 1.1. The frozen RTL and
+layout scripts are unchanged, so `make layout` still builds release 1.1
+byte for byte; the RTL, model and testbench change is the patch in eco/,
+which make applies to a copy. The changed top is proved equal to the
+patched RTL and passes every check that the project writes and the
+sign-off command's groups up to DRC (`paola_lwr-eco1`); its whole release
+run is recorded in runs/release_1_2.rst.
+
 **Release 1.1** is the layout that `make layout` builds at commit
-`025caec`. It is release 1.0 with 107 clusters of spare cells for
-metal-only fixes (21 in each partition, 23 at the top) and the clock-tree
-fixes that keep every target met with them. Both levels pass the sign-off
-command's release run (`SIGNOFF PASS` for `render_part` and for
-`paola_lwr`, runs/release_1_1.rst), and every check that the project writes
-passes on the same layout. One `make signoff` from a clean clone of
-`40f5c45` rebuilt that layout byte for byte and ended `SIGNOFF PASS` at both
-levels, with every own check and the IR sum passed, in 195 minutes. The RTL has been frozen since commit `498414d`
-and has not changed.
+`025caec`: release 1.0 with 107 clusters of spare cells (21 in each
+partition, 23 at the top) and the clock-tree fixes that keep every target
+met with them. Both levels pass the sign-off command's release run
+(runs/release_1_1.rst), and one `make signoff` from a clean clone of
+`40f5c45` rebuilt it byte for byte and ended `SIGNOFF PASS` at both levels.
+The RTL has been frozen since commit `498414d` and has not changed.
 
 ## Releases
 
@@ -27,44 +38,47 @@ and has not changed.
 |---|---|---|---|
 | 1.0 | `a77790e` | the outline fixed at RTL freeze, skew and IR closed, ECO stage, hand-off views | runs/release_1_0.rst |
 | 1.1 | `025caec` | spare cell clusters at both levels (runs/spare_cells.rst); partition front-end clock chain, SRAM clock window and taps, top tree without weak buffers, reset delay cell, antenna check of the routed ECO by the open tool | runs/release_1_1.rst |
+| 1.2 | `bd2a966` (`make release-1.2`) | STATUS.CLIPPED in metal only on release 1.1's top, 27 spares (runs/clip_status_eco.rst); partitions unchanged | runs/release_1_2.rst |
 
 A release is rebuilt from its commit: `git checkout COMMIT` followed by
-`make layout` (or `make signoff`, which also runs every check) gives the
-released DEF and GDS, since the flow repeats exactly at its pinned thread
-counts. Release 1.0 therefore stays buildable from `a77790e`, and its
-layout carries no spare cells.
+`make layout` (release 1.2: `make release-1.2`), or `make signoff`, which
+also runs every check, gives the released DEF and GDS, since the flow
+repeats exactly at its pinned thread counts. Releases 1.0 and 1.1 stay
+buildable from `a77790e` and `025caec`, and release 1.1 also from every
+later commit, since release 1.2 is built beside it.
 
 ## Targets against results
 
-Every figure comes from the layout that `make layout` builds at commit
-`025caec` (release 1.1). Later commits change documents, records, make
-targets, checks and comments, and rebuild the same layout byte for byte
-(clean clones of `23e9061` and `40f5c45` gave DEF, netlist, GDS and SPEF
-files of both levels identical to the working copy's). The sign-off rows
-are the `--release` runs recorded in runs/release_1_1.rst; the others come from `make measure` and the
-project's checks on that layout. runs/spare_cells.rst gives each figure
-against release 1.0.
+The release 1.2 column comes from the layout that `make release-1.2` builds
+at commit `bd2a966` (release 1.1's partitions and top, and the change on
+the top), from `make measure-eco1`, `make eco1-paths` and the release 1.2
+checks (runs/clip_status_eco.rst), and from the sign-off runs of
+runs/release_1_2.rst. The release 1.1 column is that of runs/release_1_1.rst
+(layout of `025caec`, rebuilt byte for byte by clean clones of `23e9061`
+and `40f5c45`).
 
-| target | limit | measured | source |
-|---|---|---|---|
-| throughput, sustained workload | at most 544 cycles per shot | 516 | bench run `workload` (`FIGURE cycles_per_shot`) |
-| core clock, setup, flat, slow corner, func | slack >= 0 at 6.666 ns | +0.565 ns (+1.050 ns across a partition boundary) | `make flat-timing` |
-| hold, flat, fast corner, func / shift | slack >= 0 | +0.077 ns / +0.049 ns (estimates, see below) | `make flat-timing` |
-| render_part sign-off, every check | SIGNOFF PASS | PASS (release), setup +0.807 ns, hold +0.110 ns, 37.93 mW | `signoff run signoff/render_part.toml --release` |
-| paola_lwr sign-off, every check and goal | SIGNOFF PASS | PASS (release), setup +0.565 ns, hold +0.047 ns, 170.20 mW, die area goal met | `signoff run signoff/paola_lwr.toml --release` |
-| insertion from the subsystem clock pin | at most 5.1 ns | 2.354 ns | `make measure-clock` |
-| skew across both levels, flops and SRAM clock pins | at most 0.7 ns | 0.603 ns (fast corner 0.297 ns, an estimate) | `make measure-clock` |
-| one latency at the partition clock pin | one value for all four | 1.604 ns at each; pins within 15 ps | `make measure-clock` |
-| SRAM clock pins | within -0.55 to -0.30 ns of the register mean (aim -0.40 ns) | -0.509 to -0.382 ns, all 40 | `make measure-clock`, doc/clock_plan.rst |
-| hold buffers | under 2% of the cell area | 1.91% | `make measure-hold-area` |
-| static IR drop, partition / top / sum | at most 2.0% / 1.0% / 3% | 0.059% / 0.068% / 0.127%, each partition drawing its 37.93 mW | sign-off group `ir`, `make check-ir-sum` |
-| grid current density | within the LEF's DC limits | worst 0.17 of the limit (top, Metal1), partitions' current included | `make check-current-density-LEVEL` |
-| TopMetal2 spacing (TM2.bR) | no violation | none | `make check-tm2-LEVEL` |
-| antenna, top GDS with the partitions, stricter deck | no violation | none | `make check-antenna-strict-paola_lwr` |
-| spare clusters | every stretch of rows, every cell within 250 um, inputs tied, outputs open | 21 and 23 clusters; farthest cell 219.4 and 222.2 um | `make check-spares-LEVEL` |
-| partition utilization | 66% | 66.5% routed with the spares, 65.8% without (cell area over core less macros and halos) | `make measure-utilization` |
-| partition corridor | no global-route overflow before detailed routing | every gcell edge within its free tracks | route stage, runs/spare_cells.rst |
-| die | 1.5:1 within 7 mm2 | 3,230.40 x 2,153.60 um, 6.957 mm2, 1.5:1 | doc/floorplan.rst, sign-off goal on `die_area_um2` |
+| target | limit | release 1.2 | release 1.1 | source |
+|---|---|---|---|---|
+| throughput, sustained workload | at most 544 cycles per shot | 516 | 516 | bench run `workload` (`FIGURE cycles_per_shot`) |
+| core clock, setup, flat, slow corner, func | slack >= 0 at 6.666 ns | +0.434 ns, the new flop's clip path (+1.047 ns across a partition boundary) | +0.565 ns (+1.050 ns) | `make flat-timing`, `make measure-eco1` |
+| hold, flat, fast corner, func / shift | slack >= 0 | +0.077 ns / +0.049 ns (estimates, see below) | the same | same |
+| render_part sign-off, every check | SIGNOFF PASS | the partition of release 1.1, unchanged | PASS (release), setup +0.807 ns, hold +0.110 ns, 37.93 mW | `signoff run signoff/render_part.toml --release` |
+| top sign-off, every check and goal | SIGNOFF PASS | see runs/release_1_2.rst; groups up to DRC pass, setup +0.284 ns, hold +0.047 ns, 170.21 mW, frozen: 0 cells added, removed, resized or moved | PASS (release), setup +0.565 ns, hold +0.047 ns, 170.20 mW | `signoff run signoff/paola_lwr_eco1.toml --release` (1.2), `signoff/paola_lwr.toml` (1.1) |
+| insertion from the subsystem clock pin | at most 5.1 ns | 2.354 ns, the new flop at 2.159 ns | 2.354 ns | `make measure-clock` |
+| skew across both levels, flops and SRAM clock pins | at most 0.7 ns | 0.603 ns (fast corner 0.298 ns, an estimate) | 0.603 ns (0.297 ns) | `make measure-clock` |
+| one latency at the partition clock pin | one value for all four | 1.604 ns at each; pins within 15 ps | the same | `make measure-clock` |
+| SRAM clock pins | within -0.55 to -0.30 ns of the register mean (aim -0.40 ns) | -0.509 to -0.382 ns, all 40 | the same | `make measure-clock`, doc/clock_plan.rst |
+| hold buffers | under 2% of the cell area | 1.91% | 1.91% | `make measure-hold-area` |
+| static IR drop, partition / top / sum | at most 2.0% / 1.0% / 3% | 0.059% / 0.068% / 0.127% | 0.059% / 0.068% / 0.127% | sign-off group `ir`, `make check-ir-sum` |
+| grid current density | within the LEF's DC limits | worst 0.17 of the limit (top, Metal1) | 0.17 | `make check-current-density-eco1` |
+| TopMetal2 spacing (TM2.bR) | no violation | none | none | `make check-tm2-eco1` |
+| antenna, top GDS with the partitions, stricter deck | no violation | none | none | `make check-antenna-strict-eco1` |
+| router DRC | no violation | none on the 69 rerouted nets; sign-off `routing` passes | none | `make check-eco1-route` |
+| base layers against release 1.1 | no difference | none on the 14 kept layers with shapes | | `make check-base-layers-eco1` |
+| spare clusters | every stretch of rows, every cell within 250 um, inputs tied, outputs open (release 1.1) | 27 spares used, connected; 456 tied and open; 15 of 23 top clusters whole, farthest cell from one 593.1 um | 21 and 23 clusters; farthest cell 219.4 and 222.2 um | `make check-spares-eco1`, `make check-spares-LEVEL` |
+| partition utilization | 66% | 66.5% routed with the spares | the same | `make measure-utilization` |
+| partition corridor | no global-route overflow before detailed routing | unchanged | every gcell edge within its free tracks | route stage, runs/spare_cells.rst |
+| die | 1.5:1 within 7 mm2 | 3,230.40 x 2,153.60 um, 6.957 mm2, 1.5:1 | the same | doc/floorplan.rst, sign-off goal on `die_area_um2` |
 
 The fast corner reads the SRAMs' Liberty at -55 C against the cells' -40 C,
 so every fast-corner figure is an estimate.
@@ -101,17 +115,24 @@ Closed:
   and the IR sum (0.127%) passed (runs/release_1_1.rst).
 - A base-layer comparison of two GDS files (`make check-base-layers`) and a
   rehearsal of a metal-only change at both levels (runs/metal_trial.rst).
+- Release 1.2, STATUS.CLIPPED in metal only: specified in doc/ and reviewed
+  (doc/design_review.rst, C-1 to C-10), the patch in eco/ with its bench
+  run `clip`, the ECO stage on release 1.1's top (27 spares, 69 nets
+  rerouted), the changed netlist proved equal to the patched RTL, base
+  layers unchanged, the frozen check with 0 cells added, removed, resized
+  or moved, every target met (runs/clip_status_eco.rst) and the hand-off
+  views of release 1.2 (`make handoff`).
+- F-11: the fall of the IR figures from release 1.0 to 1.1 is explained;
+  both releases' figures are right (runs/spare_cells.rst).
 
 Open:
-- No functional metal-only change has yet been made with the spare cells.
-  The procedure in the specification's section "Metal-only changes" has
-  been rehearsed at both levels with a spare buffer and a spare flop and no
-  change of function, on the register farthest from its nearest cluster
-  (runs/metal_trial.rst): base layers unchanged, netlists equivalent,
-  router clean. Most clock leaves already feed the library's limit of 8
-  clock pins, so each new flop took a spare buffer as its own leaf driver.
-  Hold at the fast corner and the sign-off command's `frozen` check on
-  such a change have not been tried.
+- Release 1.2's whole sign-off run and the clean `make signoff` that
+  rebuilds both releases and signs off all three configurations
+  (runs/release_1_2.rst says what has run).
+- Release 1.2's scan patterns must treat the CLIPPED flop, which is on no
+  chain, as unknown and mask `read_data[3]`; no patterns are made here.
+  The block has no revision field, so software learns release 1.2 from
+  the chip (doc/integration.rst).
 - The top's tile-read registers do not share a clock branch with their
   partition, as the plan had it; flat timing meets hold on those paths with
   0.286 ns at the fast corner (doc/clock_plan.rst).
@@ -129,8 +150,9 @@ Open:
 
 The sign-off command `signoff` is a tool that the project needs; it is
 installed on the build machine and is not part of the repository. Its
-configurations are signoff/paola_lwr.toml and signoff/render_part.toml,
-which include the locked limits, and signoff/pending lists accepted misses
+configurations are signoff/render_part.toml, signoff/paola_lwr.toml
+(release 1.1's top) and signoff/paola_lwr_eco1.toml (release 1.2's top,
+with its frozen table), which include the locked limits, and signoff/pending lists accepted misses
 (it is empty). Only `SIGNOFF PASS` counts as signed off. The tools that the
 make includes call, their versions and the step that each runs are listed
 in tools/README.rst.
@@ -147,21 +169,28 @@ both levels through routing and the ECO stage to GDS and runs
 `signoff run --only constrained,exceptions,macros,grid,routing,slack` on
 each, proves each final netlist equal to the RTL, runs the scan shift and
 reset simulations of the routed netlists, the project's own measurements,
-the TopMetal2 check and the spare check, rehearses a metal-only change at
-both levels (base layers compared with the released GDS, the changed
-netlists proved equal to the RTL), and runs the self-tests of every check
-that the project writes.
+the TopMetal2 check and the spare check. It then builds release 1.2 (the
+patched RTL's synthesis, the ECO stage on the top), proves the changed top
+equal to the patched RTL, runs `signoff run --only
+lock,design,bench,mutants` and the layout groups with `frozen` on
+`paola_lwr-eco1`, compares the base layers with release 1.1, checks the
+router's markers and the used spares, and runs the netlist simulations of
+the changed top, and it runs the self-tests of every check that the project
+writes. The rehearsal of runs/metal_trial.rst left CI with release 1.2,
+which covers it with a real change; `make metal-trial-LEVEL` still runs it.
 
 | target | what it does |
 |---|---|
 | `make layout` | both levels from RTL to GDS, the partition's views between them |
 | `make measure` | flat timing of both levels in both modes at both corners, clock, hold-buffer and utilization figures |
-| `make signoff` | everything from a clean checkout: layout, equivalence of the final netlists, netlist simulations, measurements, TopMetal2, current density, the stricter antenna deck, the spare check, the whole sign-off command at each level (the partition first, 12 cores each) and the IR sum; about three hours, most of it the top's DRC |
+| `make release-1.2` | release 1.1's layout, then release 1.2's top by the ECO stage (build/eco1/final) and the synthesis of the patched RTL |
+| `make signoff` | everything from a clean checkout: both releases' layouts, equivalence of the final netlists, netlist simulations, measurements, TopMetal2, current density, the stricter antenna deck, the spare checks, release 1.2's base layers and new paths, the whole sign-off command on render_part (12 cores) and then on both tops side by side (7 cores each), and the IR sums |
 | `make handoff` | the views for chip integration in build/handoff/ (doc/integration.rst) |
 | `make clock-plan-tables` | the SRAM arrival tables of the clock plan, from flat timing |
 | `make pin-table` | the top's pin table for the integration notes, from the routed DEF |
 | `make check-spares-LEVEL`, `make spare-maps` | the spare check of a routed level, and the pictures of its clusters |
 | `make check-base-layers OLD=a.gds NEW=b.gds` | compares two GDS files of one level on every layer but Metal1 to TopMetal1 and their vias, as a metal-only change must leave them |
+| `make measure-eco1`, `make eco1-paths`, `make equiv-eco1`, `make check-base-layers-eco1`, `make check-spares-eco1` | release 1.2's measurements, its new paths against release 1.1, its proof, base layers and spares (runs/clip_status_eco.rst) |
 | `make metal-trial-LEVEL`, `make equiv-metal-trial-LEVEL` | the rehearsal of a metal-only change at a level (a spare buffer and a spare flop joined in metal; runs/metal_trial.rst) and the equivalence of its netlist |
 | `make -s run-row RUN=name NOTES="text"` | one row of the run table runs/runs.csv for the layouts in build/, read from the outputs of `make measure` (flat timing, clock skew and worst SRAM clock offset, hold buffers, utilization). New rows of the table are made this way. |
 
@@ -169,6 +198,7 @@ that the project writes.
 |---|---|
 | rtl/ | SystemVerilog: common wrappers, render_part, the top |
 | tb/ | reference model, testbench, netlist benches (tb/netlist) |
+| eco/ | the patch of release 1.2 to the RTL, model and testbench, applied to a copy in build/eco1/src |
 | tests/ | the two-copy ring test, and inputs that the project's self-tests read (tests/cases) |
 | constraints/ | SDC by level and mode |
 | flow/ | layout stages, one folder a level |
