@@ -8,8 +8,9 @@ is a rehearsal of the mechanics on release 1.1 (the layout of commit
 the equivalence proof still applies and the layers that must stay can be
 compared. The figures below come from ``make metal-trial-render_part
 metal-trial-paola_lwr equiv-metal-trial-render_part
-equiv-metal-trial-paola_lwr`` on that layout; all four targets are in
-``make ci``.
+equiv-metal-trial-paola_lwr`` on that layout. The four targets were in
+``make ci`` until release 1.2, whose real change (``runs/clip_status_eco.rst``)
+took their place there; they still run by hand.
 
 What was run
 ------------
