@@ -56,5 +56,38 @@ fails the check on every new wire (a first try did), so the table keeps the
 layers above them, TopVia2 and TopMetal2, and the base layers through
 ``keep``.
 
-The whole release run of ``paola_lwr-eco1`` has not been recorded yet, and
-neither has a clean ``make signoff`` with release 1.2 in it.
+Release run
+-----------
+
+``signoff run signoff/paola_lwr_eco1.toml --release -j 12`` on the same
+layout, with release 1.1's whole partition run beside it, ran 8 minutes 12
+seconds and held at most 4.9 GB (``/usr/bin/time -v``):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 86 s
+   PASS  rtl          6 of 6 items passed, 86 s
+   PASS  slack        48 of 48 items passed, 39 s
+   PASS  frozen       6 of 6 items passed, 108 s
+   PASS  bench        12 of 12 items passed, 166 s
+   PASS  gatesim      16 of 16 items passed, 233 s
+   PASS  ir           2 of 2 items passed, 305 s
+   PASS  lvs          11 of 11 items passed, 409 s
+   PASS  mutants      2 of 2 items passed, 466 s
+   PASS  drc          3 of 3 items passed, 490 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_cycles_per_shot=516 synth_cells=6154 die_area_um2=6.957e+06 core_area_um2=6.0386e+06
+     cell_area_um2=2.7323e+05 wire_length_um=1.9437e+06 power_mw=170.21 period_ns=6.666
+     setup_slack_ns=0.28419 hold_slack_ns=0.046804 timed_endpoints=11898 exceptions=12
+     excepted_endpoints=208 max_delays_ns=96.666
+   SIGNOFF PASS paola_lwr-eco1: 32 passed; not applicable: rebuilt, faults
+
+The goals are the locked ones (throughput and die area) and the four of
+the frozen table, all met. The release run leaves out the kit's extra DRC
+rules at the top; the whole run of ``make signoff`` runs them.
+
+The clean ``make signoff`` with release 1.2 in it has not been recorded
+yet.

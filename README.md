@@ -20,9 +20,9 @@ the same, and the partitions are those of release 1.1. The frozen RTL and
 layout scripts are unchanged, so `make layout` still builds release 1.1
 byte for byte; the RTL, model and testbench change is the patch in eco/,
 which make applies to a copy. The changed top is proved equal to the
-patched RTL and passes every check that the project writes and the
-sign-off command's groups up to DRC (`paola_lwr-eco1`); its whole release
-run is recorded in runs/release_1_2.rst.
+patched RTL, passes every check that the project writes, and ends
+`SIGNOFF PASS` in the sign-off command's release run as `paola_lwr-eco1`
+(runs/release_1_2.rst).
 
 **Release 1.1** is the layout that `make layout` builds at commit
 `025caec`: release 1.0 with 107 clusters of spare cells (21 in each
@@ -63,7 +63,7 @@ and `40f5c45`).
 | core clock, setup, flat, slow corner, func | slack >= 0 at 6.666 ns | +0.434 ns, the new flop's clip path (+1.047 ns across a partition boundary) | +0.565 ns (+1.050 ns) | `make flat-timing`, `make measure-eco1` |
 | hold, flat, fast corner, func / shift | slack >= 0 | +0.077 ns / +0.049 ns (estimates, see below) | the same | same |
 | render_part sign-off, every check | SIGNOFF PASS | the partition of release 1.1, unchanged | PASS (release), setup +0.807 ns, hold +0.110 ns, 37.93 mW | `signoff run signoff/render_part.toml --release` |
-| top sign-off, every check and goal | SIGNOFF PASS | see runs/release_1_2.rst; groups up to DRC pass, setup +0.284 ns, hold +0.047 ns, 170.21 mW, frozen: 0 cells added, removed, resized or moved | PASS (release), setup +0.565 ns, hold +0.047 ns, 170.20 mW | `signoff run signoff/paola_lwr_eco1.toml --release` (1.2), `signoff/paola_lwr.toml` (1.1) |
+| top sign-off, every check and goal | SIGNOFF PASS | PASS (release, `paola_lwr-eco1`), setup +0.284 ns, hold +0.047 ns, 170.21 mW, frozen: 0 cells added, removed, resized or moved | PASS (release), setup +0.565 ns, hold +0.047 ns, 170.20 mW | `signoff run signoff/paola_lwr_eco1.toml --release` (1.2), `signoff/paola_lwr.toml` (1.1) |
 | insertion from the subsystem clock pin | at most 5.1 ns | 2.354 ns, the new flop at 2.159 ns | 2.354 ns | `make measure-clock` |
 | skew across both levels, flops and SRAM clock pins | at most 0.7 ns | 0.603 ns (fast corner 0.298 ns, an estimate) | 0.603 ns (0.297 ns) | `make measure-clock` |
 | one latency at the partition clock pin | one value for all four | 1.604 ns at each; pins within 15 ps | the same | `make measure-clock` |
@@ -126,9 +126,9 @@ Closed:
   both releases' figures are right (runs/spare_cells.rst).
 
 Open:
-- Release 1.2's whole sign-off run and the clean `make signoff` that
-  rebuilds both releases and signs off all three configurations
-  (runs/release_1_2.rst says what has run).
+- The clean `make signoff` that rebuilds both releases and runs the whole
+  sign-off command on all three configurations, with the kit's extra DRC
+  rules at both tops (runs/release_1_2.rst says what has run).
 - Release 1.2's scan patterns must treat the CLIPPED flop, which is on no
   chain, as unknown and mask `read_data[3]`; no patterns are made here.
   The block has no revision field, so software learns release 1.2 from
