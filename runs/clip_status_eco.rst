@@ -313,6 +313,58 @@ the maximum RC corner (1.12 times the extracted capacitance), which makes
 the long new nets slower than flat timing with the extracted values does;
 both find the same worst path.
 
+Testbench
+---------
+
+The patch gives the reference model the bit (exact four-way sums, the clip
+rule, the edge at which each word's codes form, set winning at the edge of
+a write) and the bench a run ``+test=clip``; every STATUS read of every run
+now checks bit 3 against the model. The run times reads and writes to
+chosen core edges with the interface's timing, holding back a tile's last
+beat so that a ring edge samples byte 4 at the right moment. A read at the
+clip edge gave 0 and one edge later 1, and writes one edge before, at and
+one edge after the last clipped code left the bit 1, 1 and 0. From a tile's
+last beat to ``dac_shot_ready`` took 539 or 540 edges, with the clock phase
+at which the last beat lands; the interface gives no figure for it, so the
+run measures it.
+
+Hand-made faults of the patched RTL, each in a scratch copy, all caught by
+run ``clip`` alone (the other seven runs pass on every one):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - caught by
+   * - never set
+     - the read after the 16,384 shot
+   * - set at 16,383
+     - the 16,383 shot
+   * - a write does not clear it
+     - the read in the frame after a write
+   * - a write wins over a clip at the same edge
+     - the write aimed at the clip edge
+   * - the core reset does not clear it
+     - the first read after a core reset
+   * - bit 3 read as 0
+     - the read after the 16,384 shot
+   * - a STATUS write clears TILES_RENDERED
+     - the counter read after the write
+   * - a STATUS write changes CONTROL.ENABLE
+     - the CONTROL read after the write
+   * - one bin of a word left out
+     - the shot with 16,384 on that bin
+   * - the bit set one edge late
+     - the read aimed one edge after the clip edge
+
+The sign-off command's mutants of the patched RTL left the four survivors of
+release 1.1 (``runs/mutants.rst``) and none in the new logic. The eight
+runs took 23.5 s together in the sign-off command's simulator, against
+20.0 s before. Not tested: an access whose byte 4 comes within 1 ns before a
+core edge (the interface's fourth-or-fifth-edge case), a ring reset that
+cuts a STATUS write after byte 4, and a core reset in the middle of a
+clipping drain.
+
 Scan
 ----
 
