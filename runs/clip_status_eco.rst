@@ -376,6 +376,14 @@ mask ``read_data[3]`` where the STATUS read can be selected
 (specification, "Release 1.2: the CLIPPED status bit"). The chains
 themselves are unchanged, as the shift simulation shows.
 
+By count, the 27 cells have 80 pins (10 ``nand2``, 9 ``nor2``, 3
+``inv_1``, 2 ``buf_8``, an ``a22oi``, a ``mux2`` and the flop), so 160
+single stuck-at faults on their pins. With ``read_data[3]`` masked wherever
+the STATUS read can be selected, a single-capture test can observe only the
+mux's input 1 and output with the select at 0, 4 faults; the other 156 are
+not reached. This count is by reasoning from the netlist; no fault
+simulation or pattern generation was run.
+
 Not run here
 ------------
 
