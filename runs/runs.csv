@@ -17,3 +17,4 @@ paola_lwr,spares_first,92e4f05+changes,finish,0.555,0.000,0.037,,,6956989,0.2600
 paola_lwr,spares_front_chain,92e4f05+changes,finish,0.548,0.000,0.038,,,6956989,0.2720,0.723,-0.230,partition front end root and chain with a target that does not creep; top SRAM clocks late; hold buffers 2.22%; from make measure
 paola_lwr,spares_tree_buffers,92e4f05+changes,finish,0.640,0.000,-0.022,,,6956989,0.2665,0.735,-0.148,top tree without buf_1 and buf_2; shift-mode removal at core_rst_n missed; hold buffers 1.94%; from make measure
 paola_lwr,release_1_1,025caec,finish,0.565,0.000,0.049,,,6956989,0.2637,0.603,-0.509,spare clusters at both levels; chain taps for the top SRAM clocks; reset delay cell; ECO 8 rounds; one antenna diode; flat timing; hold buffers 1.91%; render_part utilization 0.6653
+paola_lwr,release_1_2,0b45950,clip_eco,0.434,0.000,0.049,,,6956989,0.2637,0.603,-0.509,STATUS.CLIPPED in metal only on release 1.1's top (layout of bd2a966); 27 spares; 69 nets rerouted; no cell added or moved; from make measure-eco1; flat timing; hold buffers 1.91%; render_part utilization 0.6653
