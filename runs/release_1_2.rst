@@ -89,5 +89,92 @@ The goals are the locked ones (throughput and die area) and the four of
 the frozen table, all met. The release run leaves out the kit's extra DRC
 rules at the top; the whole run of ``make signoff`` runs them.
 
-The clean ``make signoff`` with release 1.2 in it has not been recorded
-yet.
+A clean checkout
+----------------
+
+A clean clone of ``85b2ef8``, with the locked limits beside it and an empty
+home folder, was built by one ``make signoff`` in 3 hours 28 minutes, and
+it ended without an error. It rebuilt release 1.1 (both levels and the
+partition's views) and release 1.2's top byte for byte: the DEF, netlist,
+GDS and SPEF files of ``render_part``, ``paola_lwr`` and ``build/eco1`` and
+the partition's LEF and three Liberty views have the same SHA-256 as the
+working copy's, so release 1.2's partition views are release 1.1's. Every
+own check passed on both releases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.1
+     - release 1.2
+   * - final netlists against the RTL (``equiv-final``, ``equiv-eco1``)
+     - ``EQUIVALENT`` at both levels
+     - ``EQUIVALENT`` against the patched RTL
+   * - scan shift, reset from X
+     - 4 chains of the partition, 20 at the top, no bit lost; no control
+       output unknown
+     - 20 chains, no bit lost; no control output unknown
+   * - flat timing, setup slow / hold fast func / shift
+     - +0.565 / +0.077 / +0.049 ns
+     - +0.434 / +0.077 / +0.049 ns
+   * - clock (``measure-clock``)
+     - skew 0.603 ns, insertion 2.354 ns, SRAM offset -0.509 ns worst
+     - the same, the new flop included
+   * - hold buffers, utilization
+     - 1.91%; 66.53% / 26.37%
+     - the same
+   * - base layers against release 1.1, router markers
+     -
+     - the 14 kept layers with shapes the same; no marker
+   * - TopMetal2, current density, stricter antenna deck
+     - pass, pass, 0 violations
+     - pass, pass, 0 violations
+   * - spare check
+     - both levels pass; farthest cell 219.37 / 222.17 um
+     - 27 used spares connected, the rest tied and open; farthest cell
+       from a whole unused cluster 593.11 um
+   * - IR sum (``check-ir-sum``, ``check-ir-sum-eco1``)
+     - 0.058% + 0.068% = 0.127%
+     - 0.058% + 0.068% = 0.127%
+
+The sign-off command signed off all three configurations. The partition's
+whole run had 12 cores; the two tops then ran side by side, release 1.1's on
+cores 0 to 6 and release 1.2's on cores 7 to 13 (``taskset``), 7 threads
+each, both with the kit's extra DRC rules:
+
+.. code-block:: text
+
+   SIGNOFF PASS render_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   PASS  drc          3 of 3 items passed, 8221 s
+   SIGNOFF PASS paola_lwr: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  drc          3 of 3 items passed, 8479 s
+           note: density was not checked
+   SIGNOFF PASS paola_lwr-eco1: 32 passed; not applicable: rebuilt, faults
+   paola_lwr: 8223.53 s, 4064748 kB
+   paola_lwr_eco1: 8481.58 s, 4747052 kB
+   ir sum: render_part 0.058% + paola_lwr 0.068% = 0.127% (at most 3.0%) PASS
+   ir sum: render_part 0.058% + paola_lwr 0.068% = 0.127% (at most 3.0%) PASS
+
+Each top run held at most 4.1 and 4.7 GB (``/usr/bin/time``), and the
+machine's memory in use, sampled every minute during the two top runs,
+peaked at 17.4 GB of 47 GB,
+so the two tops fit side by side. Their DRC runs the extra rules on one
+core each, so side by side they took 137 and 141 minutes, against 151 for
+one top alone in release 1.1's clean run, and the whole ``make signoff``
+took 208 minutes for three configurations against 195 for two.
+
+A first try of the same run stopped after 17 minutes, when its IR run for
+the current density check found another sign-off run active on the machine
+and refused to start, as ``make check-current-density-LEVEL`` is written
+to; it was started again from a fresh clone with nothing else running.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of ``91fe268`` with an empty home folder
+passed in 2,017 seconds, while the clean ``make signoff`` above ran on the
+same machine. It includes the ECO stage, the proof of the changed top and
+its self-test, ``signoff run --only lock,design,bench,mutants`` and the
+layout groups with ``frozen`` on ``paola_lwr-eco1``, the base-layer
+comparison, the router and spare checks, and the netlist simulations of the
+changed top; the rehearsal of ``runs/metal_trial.rst`` left it.

@@ -20,9 +20,11 @@ the same, and the partitions are those of release 1.1. The frozen RTL and
 layout scripts are unchanged, so `make layout` still builds release 1.1
 byte for byte; the RTL, model and testbench change is the patch in eco/,
 which make applies to a copy. The changed top is proved equal to the
-patched RTL, passes every check that the project writes, and ends
-`SIGNOFF PASS` in the sign-off command's release run as `paola_lwr-eco1`
-(runs/release_1_2.rst).
+patched RTL, passes every check that the project writes, and is signed
+off: one `make signoff` from a clean clone of `85b2ef8` rebuilt both
+releases byte for byte and ended `SIGNOFF PASS` at `render_part`,
+`paola_lwr` and `paola_lwr-eco1`, with every own check and both IR sums
+passed, in 208 minutes (runs/release_1_2.rst).
 
 **Release 1.1** is the layout that `make layout` builds at commit
 `025caec`: release 1.0 with 107 clusters of spare cells (21 in each
@@ -53,7 +55,8 @@ The release 1.2 column comes from the layout that `make release-1.2` builds
 at commit `bd2a966` (release 1.1's partitions and top, and the change on
 the top), from `make measure-eco1`, `make eco1-paths` and the release 1.2
 checks (runs/clip_status_eco.rst), and from the sign-off runs of
-runs/release_1_2.rst. The release 1.1 column is that of runs/release_1_1.rst
+runs/release_1_2.rst; the clean `make signoff` of `85b2ef8` rebuilt that
+layout byte for byte and gave the same figures. The release 1.1 column is that of runs/release_1_1.rst
 (layout of `025caec`, rebuilt byte for byte by clean clones of `23e9061`
 and `40f5c45`).
 
@@ -125,10 +128,13 @@ Closed:
 - F-11: the fall of the IR figures from release 1.0 to 1.1 is explained;
   both releases' figures are right (runs/spare_cells.rst).
 
+- `make signoff` from a clean clone of `85b2ef8`: `SIGNOFF PASS` at
+  `render_part` (29 passed), `paola_lwr` (31) and `paola_lwr-eco1` (32,
+  frozen and goals included), the two tops side by side with the kit's
+  extra DRC rules, every own check of both releases and both IR sums
+  (0.127%) passed (runs/release_1_2.rst).
+
 Open:
-- The clean `make signoff` that rebuilds both releases and runs the whole
-  sign-off command on all three configurations, with the kit's extra DRC
-  rules at both tops (runs/release_1_2.rst says what has run).
 - Release 1.2's scan patterns must treat the CLIPPED flop, which is on no
   chain, as unknown and mask `read_data[3]`; no patterns are made here.
   The block has no revision field, so software learns release 1.2 from
@@ -184,7 +190,7 @@ which covers it with a real change; `make metal-trial-LEVEL` still runs it.
 | `make layout` | both levels from RTL to GDS, the partition's views between them |
 | `make measure` | flat timing of both levels in both modes at both corners, clock, hold-buffer and utilization figures |
 | `make release-1.2` | release 1.1's layout, then release 1.2's top by the ECO stage (build/eco1/final) and the synthesis of the patched RTL |
-| `make signoff` | everything from a clean checkout: both releases' layouts, equivalence of the final netlists, netlist simulations, measurements, TopMetal2, current density, the stricter antenna deck, the spare checks, release 1.2's base layers and new paths, the whole sign-off command on render_part (12 cores) and then on both tops side by side (7 cores each), and the IR sums |
+| `make signoff` | everything from a clean checkout: both releases' layouts, equivalence of the final netlists, netlist simulations, measurements, TopMetal2, current density, the stricter antenna deck, the spare checks, release 1.2's base layers and new paths, the whole sign-off command on render_part (12 cores) and then on both tops side by side (7 cores each), and the IR sums; 208 minutes, most of it the tops' DRC |
 | `make handoff` | the views for chip integration in build/handoff/ (doc/integration.rst) |
 | `make clock-plan-tables` | the SRAM arrival tables of the clock plan, from flat timing |
 | `make pin-table` | the top's pin table for the integration notes, from the routed DEF |
