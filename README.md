@@ -127,7 +127,6 @@ Closed:
   views of release 1.2 (`make handoff`).
 - F-11: the fall of the IR figures from release 1.0 to 1.1 is explained;
   both releases' figures are right (runs/spare_cells.rst).
-
 - `make signoff` from a clean clone of `85b2ef8`: `SIGNOFF PASS` at
   `render_part` (29 passed), `paola_lwr` (31) and `paola_lwr-eco1` (32,
   frozen and goals included), the two tops side by side with the kit's
@@ -149,8 +148,8 @@ Open:
   (runs/ir.rst).
 - The release run does not run the kit's extra rules or the metal density
   at the top. The whole run of `make signoff` runs the extra rules and found
-  no violation on release 1.0 and on release 1.1. Density is left to the
-  chip's fill.
+  no violation on releases 1.0, 1.1 and 1.2. Density is left to the chip's
+  fill.
 
 ## Using the repository
 
