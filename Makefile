@@ -16,8 +16,8 @@ ECO1_RTL := $(patsubst rtl/%,$(ECO1_SOURCE)/rtl/%,$(RTL_paola_lwr))
 # Constraints that synthesis reads, with the files that they source
 SDC_render_part := constraints/render_part_func.sdc
 SDC_paola_lwr := constraints/paola_lwr_func.sdc
-SDC_SOURCED_render_part := constraints/common.sdc
-SDC_SOURCED_paola_lwr := constraints/common.sdc constraints/paola_lwr_crossing.sdc
+SDC_SOURCED_render_part := constraints/common.sdc constraints/grade.sdc
+SDC_SOURCED_paola_lwr := constraints/common.sdc constraints/grade.sdc constraints/paola_lwr_crossing.sdc
 
 # Synthesis of each level, counts and equivalence
 .PHONY: synth $(addprefix synth-,$(LEVELS)) counts counts-taps equiv $(addprefix equiv-,$(LEVELS)) clean-synth

@@ -3,7 +3,7 @@ source /opt/signoff/sdc.tcl
 set constraints [file dirname [info script]]
 
 # Clocks
-set core_period 6.666
+source [file join $constraints grade.sdc]
 set ring_period 50.0
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]

@@ -3,7 +3,7 @@ source /opt/signoff/sdc.tcl
 set constraints [file dirname [info script]]
 
 # Clock
-set core_period 6.666
+source [file join $constraints grade.sdc]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # Test controls

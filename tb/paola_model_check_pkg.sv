@@ -298,6 +298,61 @@ package paola_model_check_pkg;
     expect_equal("partition address", part_address(3, 16'h3FF), 16'h1FFF);
   endfunction
 
+  function automatic void check_clipped();
+    int unsigned sum[BINS];
+    bit clipped[DRAIN_WORDS];
+    longint clips[$];
+    longint writes[$];
+    longint write_edge[3] = '{102, 103, 104};
+    bit after_write[3] = '{1, 1, 0};
+    int words;
+
+    // Code and clip at the full scale
+    expect_equal("code of 16383", dac_code(16383), 16383);
+    expect_equal("code of 16384", dac_code(16384), 16383);
+    expect_equal("code of 262140", dac_code(262140), 16383);
+    expect_true("16383 is not clipped", !code_clipped(16383));
+    expect_true("16384 is clipped", code_clipped(16384));
+
+    // One edge: set, clear, both, neither
+    for (int old_value = 0; old_value < 2; old_value++) begin
+      expect_equal($sformatf("clip from %0d", old_value), clipped_next(old_value, 1, 0), 1);
+      expect_equal($sformatf("write from %0d", old_value), clipped_next(old_value, 0, 1), 0);
+      expect_equal($sformatf("clip and write from %0d", old_value), clipped_next(old_value, 1, 1), 1);
+      expect_equal($sformatf("neither from %0d", old_value), clipped_next(old_value, 0, 0), old_value);
+    end
+
+    // A drain with clips at edges 100 and 103: writes before, with and after the
+    // last one, and reads at and after the first
+    clips = '{100, 103};
+    foreach (write_edge[i]) begin
+      writes = '{write_edge[i]};
+      expect_equal($sformatf("write at edge %0d", write_edge[i]), clipped_after(0, 90, 120, clips, writes),
+                   after_write[i]);
+    end
+    writes.delete();
+    for (int read_edge = 100; read_edge <= 101; read_edge++)
+      expect_equal($sformatf("read at edge %0d", read_edge), clipped_read(0, 90, read_edge, clips, writes),
+                   read_edge - 100);
+
+    expect_equal("STATUS with every bit", status_value(1, 1, 1, 1), 16'h000F);
+    expect_equal("STATUS with CLIPPED", status_value(0, 1, 0, 1), STATUS_READY | STATUS_CLIPPED);
+    expect_equal("first word's codes", code_edge_offset(7), -256);
+    expect_equal("last word's codes", code_edge_offset(2047), -1);
+
+    // Words of a sum array: 16384 in word 0, 16383 in the last
+    foreach (sum[b])
+      sum[b] = 0;
+    sum[5]    = 16384;
+    sum[2047] = 16383;
+    clipped_words(sum, clipped);
+    words = 0;
+    foreach (clipped[i])
+      words += clipped[i];
+    expect_equal("clipped words", words, 1);
+    expect_true("word 0 clipped", clipped[0]);
+  endfunction
+
   function automatic int run();
     errors = 0;
     check_seeds();
@@ -308,6 +363,7 @@ package paola_model_check_pkg;
     check_framing();
     check_triggers();
     check_frames();
+    check_clipped();
     $display("MODEL self-check with %0d taps: %0d errors", TAPS, errors);
     return errors;
   endfunction

@@ -130,10 +130,10 @@ package paola_model_pkg;
     end
   endfunction
 
-  function automatic void render_tile(input part_tables_t tables[4], input beat_t beats[BEATS],
-                                      output bit [13:0] codes[BINS]);
+  // Exact four-way sums of a tile
+  function automatic void render_sums(input part_tables_t tables[4], input beat_t beats[BEATS],
+                                      output int unsigned sum[BINS]);
     int unsigned acc[BINS];
-    int unsigned sum[BINS];
 
     foreach (sum[b])
       sum[b] = 0;
@@ -142,8 +142,39 @@ package paola_model_pkg;
       foreach (sum[b])
         sum[b] += acc[b];
     end
+  endfunction
+
+  function automatic bit [13:0] dac_code(int unsigned sum);
+    return 14'((sum > CODE_MAX) ? CODE_MAX : sum);
+  endfunction
+
+  function automatic bit code_clipped(int unsigned sum);
+    return sum > CODE_MAX;
+  endfunction
+
+  function automatic void render_tile(input part_tables_t tables[4], input beat_t beats[BEATS],
+                                      output bit [13:0] codes[BINS]);
+    int unsigned sum[BINS];
+
+    render_sums(tables, beats, sum);
     foreach (codes[b])
-      codes[b] = 14'((sum[b] > CODE_MAX) ? CODE_MAX : sum[b]);
+      codes[b] = dac_code(sum[b]);
+  endfunction
+
+  // Drain order. The codes of bins 8i to 8i+7 are formed at edge S - 256 + i,
+  // where S is the edge at which the shot becomes complete.
+  localparam int DRAIN_WORDS = BINS / 8;
+
+  function automatic int code_edge_offset(int bin);
+    return bin / 8 - DRAIN_WORDS;
+  endfunction
+
+  function automatic void clipped_words(input int unsigned sum[BINS], output bit clipped[DRAIN_WORDS]);
+    foreach (clipped[i])
+      clipped[i] = 1'b0;
+    foreach (sum[b])
+      if (code_clipped(sum[b]))
+        clipped[b / 8] = 1'b1;
   endfunction
 
   // Playback placement
@@ -274,6 +305,37 @@ package paola_model_pkg;
   localparam bit [15:0] STATUS_CLEARING = 16'h0001;
   localparam bit [15:0] STATUS_READY    = 16'h0002;
   localparam bit [15:0] STATUS_PLAYING  = 16'h0004;
+  localparam bit [15:0] STATUS_CLIPPED  = 16'h0008;
+
+  function automatic bit [15:0] status_value(bit clearing, bit shot_ready, bit playing, bit clipped);
+    return {12'h000, clipped, playing, shot_ready, clearing};
+  endfunction
+
+  // STATUS.CLIPPED across one core edge; a clip at the same edge as a STATUS write is kept
+  function automatic bit clipped_next(bit clipped, bit code_clip, bit status_write);
+    return code_clip || (clipped && !status_write);
+  endfunction
+
+  function automatic bit edge_listed(longint edges[$], longint at_edge);
+    foreach (edges[i])
+      if (edges[i] == at_edge)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // CLIPPED after edge last_edge, from its value after edge first_edge
+  function automatic bit clipped_after(bit clipped, longint first_edge, longint last_edge,
+                                       longint clip_edges[$], longint write_edges[$]);
+    for (longint n = first_edge + 1; n <= last_edge; n++)
+      clipped = clipped_next(clipped, edge_listed(clip_edges, n), edge_listed(write_edges, n));
+    return clipped;
+  endfunction
+
+  // A STATUS read carried out at an edge returns CLIPPED from before that edge
+  function automatic bit clipped_read(bit clipped, longint first_edge, longint read_edge,
+                                      longint clip_edges[$], longint write_edges[$]);
+    return clipped_after(clipped, first_edge, read_edge - 1, clip_edges, write_edges);
+  endfunction
 
   function automatic bit [15:0] part_address(int part, int table_address);
     return 16'(16'h1000 + 16'h0400 * part + table_address);

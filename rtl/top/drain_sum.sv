@@ -1,7 +1,8 @@
 // Drain-and-sum. The four drain buses are registered, added pairwise (u_part0 with
 // u_part1, u_part2 with u_part3) and then added across the halves, one registered
 // step each, and the sums are clipped to 14-bit DAC codes. Two 64-bit words a
-// cycle go into the macros of the claimed shot buffer.
+// cycle go into the macros of the claimed shot buffer. code_clipped flags the
+// cycles in which any of the eight codes is clipped as the codes load.
 module drain_sum (
   input  logic              clk,
   input  logic              rst_n,
@@ -11,7 +12,8 @@ module drain_sum (
   output logic              write_enable,
   output logic [7:0]        write_address,
   output logic [127:0]      write_data,
-  output logic              drain_done
+  output logic              drain_done,
+  output logic              code_clipped
 );
 
   logic                    capture_clk;
@@ -26,6 +28,7 @@ module drain_sum (
   logic                    code_clk;
   logic [7:0][13:0]        code;
   logic [7:0][15:0]        total;
+  logic [7:0]              bin_clipped;
 
   // Drain bus registers
   paola_clock_gate u_capture_gate (
@@ -73,11 +76,17 @@ module drain_sum (
     .gated_clk (code_clk)
   );
 
+  for (genvar b = 0; b < 8; b++) begin : g_clip
+    assign bin_clipped[b] = total[b][15:14] != 2'd0;
+  end
+
   always_ff @(posedge code_clk) begin
     for (int b = 0; b < 8; b++) begin
-      code[b] <= (total[b][15:14] != 2'd0) ? 14'h3FFF : total[b][13:0];
+      code[b] <= bin_clipped[b] ? 14'h3FFF : total[b][13:0];
     end
   end
+
+  assign code_clipped = pair_valid & (|bin_clipped);
 
   // Shot buffer words
   for (genvar b = 0; b < 8; b++) begin : g_word

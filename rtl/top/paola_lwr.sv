@@ -55,6 +55,7 @@ module paola_lwr (
   logic [7:0]        drain_address;
   logic [127:0]      drain_codes;
   logic              drain_done;
+  logic              code_clipped;
   logic [1:0]        shot_take;
   logic [1:0]        shot_release;
   logic [1:0]        shot_ready;
@@ -133,6 +134,7 @@ module paola_lwr (
     .tile_error     (tile_error),
     .underrun       (underrun),
     .overrun        (overrun),
+    .code_clipped   (code_clipped),
     .cfg_valid      (cfg_valid),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
@@ -293,7 +295,8 @@ module paola_lwr (
     .write_enable  (drain_write),
     .write_address (drain_address),
     .write_data    (drain_codes),
-    .drain_done    (drain_done)
+    .drain_done    (drain_done),
+    .code_clipped  (code_clipped)
   );
 
   // Shot buffers and DAC

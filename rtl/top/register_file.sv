@@ -23,6 +23,7 @@ module register_file
   input  logic             tile_error,
   input  logic             underrun,
   input  logic             overrun,
+  input  logic             code_clipped,
   output logic [3:0]       cfg_valid,
   output logic             cfg_write,
   output logic [9:0]       cfg_addr,
@@ -52,6 +53,8 @@ module register_file
   logic                   top_write;
   logic [3:0]             count_event;
   logic [3:0][15:0]       counter;
+  logic                   status_write;
+  logic                   clipped;
 
   // Request crossing
   paola_sync2 u_request_sync (
@@ -123,7 +126,7 @@ module register_file
       case (cfg_addr[7:0])
         8'h00: top_value = BLOCK_ID;
         8'h01: top_value = {15'd0, enable};
-        8'h02: top_value = {13'd0, playing, shot_ready, clearing};
+        8'h02: top_value = {12'd0, clipped, playing, shot_ready, clearing};
         8'h03: top_value = counter[0];
         8'h04: top_value = counter[1];
         8'h05: top_value = counter[2];
@@ -159,6 +162,20 @@ module register_file
       enable <= 1'b0;
     end else if (top_write && cfg_addr[7:0] == 8'h01) begin
       enable <= cfg_wdata[0];
+    end
+  end
+
+  // Clipped-code flag, cleared by a write to STATUS. A clip at the edge of the
+  // write wins, so no clip goes unreported.
+  assign status_write = top_write & (cfg_addr[7:0] == 8'h02);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clipped <= 1'b0;
+    end else if (code_clipped) begin
+      clipped <= 1'b1;
+    end else if (status_write) begin
+      clipped <= 1'b0;
     end
   end
 
