@@ -38,6 +38,14 @@ module tile_writer (
   logic       slot_close;
   logic       tile_good;
   logic       ready_next;
+  logic [1:0] half_free;
+  logic [2:0] count_idle;
+  logic [2:0] count_beat;
+  logic [2:0] count_last;
+  logic       last_good;
+  logic       ready_idle;
+  logic       ready_beat;
+  logic       ready_last;
 
   // Slot framing
   assign accept = scene_valid & scene_ready;
@@ -101,7 +109,26 @@ module tile_writer (
   end
 
   // Feed ready
-  assign ready_next = enable & (slot_count_next != 3'd4) & ~half_busy_next[write_half ^ tile_good];
+  // scene_valid and scene_last arrive late in the cycle, so the next ready
+  // is worked out for each of their cases and one mux picks it at the end.
+  assign half_free = ~(half_busy & ~half_release);
+  assign count_idle = slot_count - {2'b00, slot_pop};
+  assign count_beat = count_idle + {2'b00, beat_end};
+  assign count_last = count_idle + 3'd1;
+  assign last_good = beat_end & ~discard;
+  assign ready_idle = enable & (count_idle != 3'd4) & half_free[write_half];
+  assign ready_beat = enable & (count_beat != 3'd4) & half_free[write_half];
+  assign ready_last = enable & (count_last != 3'd4) & half_free[write_half ^ last_good];
+
+  always_comb begin
+    if (!accept) begin
+      ready_next = ready_idle;
+    end else if (scene_last) begin
+      ready_next = ready_last;
+    end else begin
+      ready_next = ready_beat;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
