@@ -350,6 +350,13 @@ proc root_chain_group {block name box} {
 set ::sram_tap_best {}
 set ::sram_tap_reverted {}
 
+# Region roots and heads as SRAM clock taps, where the level's settings
+# allow them. Both are strong buffers, so a tap's long wire moves their
+# region's registers far less than it moves a chain stage.
+proc sram_tap_roots {} {
+  expr {[info exists ::sram_tap_root_nets] && $::sram_tap_root_nets}
+}
+
 proc sram_tap_plan {block targets tolerance wire_cost reach} {
   global sram_clock_buffer sram_clock_slower sram_tap_weak_drivers sram_tap_chain_nets
   set masters [concat $sram_clock_buffer $sram_clock_slower]
@@ -357,7 +364,8 @@ proc sram_tap_plan {block targets tolerance wire_cost reach} {
   set drivers {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set chain [expr {$sram_tap_chain_nets && ([string match clock_*_delay_*_buffer $name] || [string match clock_*_head $name])}]
+    set chain [expr {($sram_tap_chain_nets && ([string match clock_*_delay_*_buffer $name] || [string match clock_*_head $name]))
+                     || ([sram_tap_roots] && ([string match clock_*_root $name] || [string match clock_*_head $name]))}]
     if {![string match clkbuf* $name] && !$chain} {
       continue
     }
@@ -476,6 +484,15 @@ proc sram_tap_plan {block targets tolerance wire_cost reach} {
   return $plan
 }
 
+# A root's output net is dont_touch, so a tap on it is joined with the mark
+# lifted for the moment of the connection.
+proc connect_clock_tap {iterm net} {
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $kept
+}
+
 proc forget_sram_taps {} {
   set ::sram_tap_best {}
   set ::sram_tap_reverted {}
@@ -488,7 +505,7 @@ proc apply_sram_taps {plan} {
     if {$net ne ""} {
       set input [$buffer findITerm A]
       $input disconnect
-      $input connect $net
+      connect_clock_tap $input $net
     }
     if {$master ne ""} {
       $buffer swapMaster [[ord::get_db] findMaster $master]

@@ -99,7 +99,8 @@ estimate_parasitics -placement
 set tree_drivers {}
 foreach inst [$block getInsts] {
   set output [$inst findITerm X]
-  if {[string match clkbuf* [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
+  set tap_name [expr {[string match clkbuf* [$inst getName]] || ([sram_tap_roots] && [string match clock_*_root [$inst getName]]) || ([sram_tap_roots] && [string match clock_*_head [$inst getName]])}]
+  if {$tap_name && $output ne "NULL" && [$output getNet] ne "NULL"
       && ![behind_clock_gate $output]} {
     lappend tree_drivers [list [clock_port [$inst findITerm A]] [$output getNet] \
       [get_property [get_pins [$inst getName]/X] arrival_max_rise] {*}[$inst getLocation]]
@@ -155,7 +156,7 @@ foreach round {1 2} {
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
-    $input connect $best
+    connect_clock_tap $input $best
   }
   estimate_parasitics -placement
 }

@@ -311,8 +311,16 @@ proc eco_round {} {
       incr rewired
     }
   }
-  puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved, $removed removed, $rewired nets rewired"
-  if {![llength $touched] && !$removed && !$rewired} {
+  # The repair can also take the detailed wires off nets that keep their
+  # cells and pins, so every connected net without a wire is routed again.
+  set unwired {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [eco_net_pins $net]] > 1} {
+      lappend unwired $net
+    }
+  }
+  puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved, $removed removed, $rewired nets rewired, [llength $unwired] nets without wires"
+  if {![llength $touched] && !$removed && !$rewired && ![llength $unwired]} {
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
     return {}
   }
@@ -370,6 +378,9 @@ proc eco_round {} {
     if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [eco_net_pins $net]} {
       dict set reroute $name $net
     }
+  }
+  foreach net $unwired {
+    dict set reroute [$net getName] $net
   }
   set destroyed 0
   dict for {name net} $reroute {

@@ -154,9 +154,12 @@ set sram_clock_wire_cost 0.0005
 # Drivers that may take an SRAM clock buffer on a leaf net alone
 set sram_tap_weak_drivers {sg13g2_buf_1 sg13g2_buf_2}
 # The top's SRAMs stand at the far ends of the bands, where every tree net
-# arrives late: their buffers may also take a band's chain stage or head,
-# whose loads the chain plan then balances again.
-set sram_tap_chain_nets 1
+# arrives late: their buffers may also take a band's root or head. A chain
+# stage (buf_4) is no tap, because at 6.0 ns the long wire of one tap on a
+# stage put the whole south band 0.65 ns late, and the chain and tap plans
+# then undid each other round after round.
+set sram_tap_chain_nets 0
+set sram_tap_root_nets 1
 # On the routed layout an SRAM clock buffer may move to a tap this far away
 # (um). The outer playback buffers stand about 1,400 um from the south band's
 # chain, below the middle channel.

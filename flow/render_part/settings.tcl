@@ -134,9 +134,13 @@ set sram_clock_buffer_delay 0.15
 set sram_clock_wire_cost 0.0005
 # Drivers that may take an SRAM clock buffer on a leaf net alone
 set sram_tap_weak_drivers {sg13g2_buf_1 sg13g2_buf_2}
+# A region's root or head may also feed an SRAM clock buffer. At 6.0 ns no
+# tree net within reach came early enough for bank 3, whose clock pins lie
+# 450 um from the corridor.
 set sram_tap_chain_nets 0
+set sram_tap_root_nets 1
 # On the routed layout an SRAM clock buffer may move to a tap this far away (um)
-set sram_clock_reach 400.0
+set sram_clock_reach 600.0
 # Sign-off read the partition's functional hold 0.04 ns better than the flow
 # with a margin of 0.1 ns (0.137 ns at the fast corner), so 0.05 ns is kept.
 set hold_margin 0.05
