@@ -183,6 +183,19 @@ measure-utilization-selftest: $(call measure_final,render_part).def scripts/util
 	@test ! -e $(MEASURE_SELFTEST)/utilization/utilization_render_part.txt
 	@echo "measure-utilization self-test: both bad inputs failed"
 
+# Worst path of each path class of the speed-grade plan, functional mode
+GRADE_PATH_RUNS := func_slow func_fast
+.PHONY: grade-paths
+grade-paths: $(foreach run,$(GRADE_PATH_RUNS),$(MEASURE_OUT)/grade/$(run)_classes.txt)
+	@for file in $^; do echo "$$file"; cat $$file; done
+
+$(MEASURE_OUT)/grade/%_classes.txt: $(call measure_final,paola_lwr).v $(call measure_final,render_part).v \
+    $(wildcard $(MEASURE_IN)/*/final/*.spef) scripts/flat_timing.tcl scripts/grade_paths.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+	@echo "grade paths $*"
+	@export EXTRA_REPORT=scripts/grade_paths.tcl; \
+	  $(call measure_flat,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(MEASURE_OUT)/grade,$(call measure_final,paola_lwr).v,$(call measure_spef,paola_lwr,$(lastword $(subst _, ,$*))))
+	@test -s $@
+
 .PHONY: measure measure-selftest
 measure: flat-timing measure-clock measure-hold-area measure-utilization
 measure-selftest: flat-timing-selftest measure-clock-selftest measure-hold-area-selftest measure-utilization-selftest
