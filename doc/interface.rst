@@ -34,7 +34,7 @@ Top-level ports
      - in
      - 1
      -
-     - core clock, 150 MHz in functional mode
+     - core clock in functional mode, 150 MHz or 166.7 MHz by speed grade
    * - ``core_rst_n``
      - in
      - 1
@@ -111,6 +111,41 @@ All outputs come from registers. In functional mode ``scan_en`` and
 ``test_mode`` are 0. ``ring_node_id`` must not change while ``ring_rst_n`` is
 high.
 
+Speed grades
+------------
+
+The core clock is the DAC rate over four. Releases 1.0 to 1.2 are the
+150 MHz grade, for a 600 MS/s DAC, and release 2.0 is the 166.7 MHz grade,
+for a 666.7 MS/s DAC. Release 2.0 has the function of release 1.2, bit for
+bit at the ports, so everything this document gives in cycles, samples and
+bins holds for both grades. ``ring_clk`` runs at 20 MHz in both. The
+quantities that depend on the DAC rate are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - 150 MHz grade
+     - 166.7 MHz grade
+   * - ``core_clk`` period
+     - 6.666 ns
+     - 6.000 ns
+   * - DAC sample rate
+     - 600 MS/s
+     - 666.7 MS/s
+   * - bin length, c / (2 x sample rate)
+     - 0.25 m
+     - 0.225 m
+   * - trigger to bin 0 (10 cycles)
+     - 66.7 ns
+     - 60.0 ns
+   * - closest target (bin 0, 40 bin lengths out)
+     - 10 m
+     - 9 m
+
+Both grades read ID as 0x4C57 and the block has no revision field, so
+software learns the grade and the release from the chip.
+
 Normal operation
 ----------------
 
@@ -131,7 +166,7 @@ Subsample format
      - field
      - format
    * - 15:0
-     - range R as a waveform bin (0.25 m bins beyond the closest target)
+     - range R in waveform bins beyond the closest target
      - U(11,5)
    * - 23:16
      - reflectance
@@ -231,9 +266,9 @@ are the stored bit patterns; ``>>`` truncates.
 
 The intensity is therefore W x rho x c x 2^22 / (R + 40)^2 in units of one
 accumulator step, with four fraction bits. A subsample with weight,
-reflectance and cosine at their largest code (255/256) at 10 m (R = 0) gives
-I = 41,451/16, about 2,590.7, before the kernel, and one at 24 m (R = 56) a
-quarter of that at 12 m (R = 8).
+reflectance and cosine at their largest code (255/256) at the closest target
+(R = 0) gives I = 41,451/16, about 2,590.7, before the kernel. One at R = 56
+gives a quarter of one at R = 8, because D doubles from 48 to 96 bins.
 
 The kernel spreads I over KERNEL_TAPS = T bins (T is odd, 3 to 7; the value in
 this build is given in the specification). The integer bin is b = R[15:5] and
@@ -334,7 +369,9 @@ puts bin 0 on lane L of ``dac_data`` at edge n + 10 and raises
 the last cycle of one shot and the first of the next can share a cycle on
 different lanes. A lane that carries no shot sample is 0. An all-zero shot
 raises its marker like any other. With the 40 samples of latency, bin b lies
-at a target distance of (b + 40) x 0.25 m, so the closest target is at 10 m.
+at a target distance of (b + 40) x the bin length, so the closest target is
+at 10 m in the 150 MHz grade and at 9 m in the 166.7 MHz grade (Speed
+grades).
 
 Triggers are ignored while the core is in reset.
 
@@ -519,22 +556,22 @@ loads its read data at that same edge, with the value of CLIPPED from before
 the edge, so a read that follows a write to STATUS on the ring returns 0
 unless a code was clipped between the two.
 
-CLIPPED exists from release 1.2 on. Release 1.1 and earlier read bit 3 of
-STATUS as 0 and ignore writes to STATUS.
+CLIPPED exists from release 1.2 on, and release 2.0 behaves as release 1.2
+here. Release 1.1 and earlier read bit 3 of STATUS as 0 and ignore writes to
+STATUS.
 
 ``core_rst_n`` clears CLIPPED, and the first access that the ring can
-deliver after a core reset (about 15 core cycles after the core leaves
-reset, since the ring answers REFUSED until two ``ring_clk`` cycles after
-the reset ends) reads 0. ``ring_rst_n`` alone leaves CLIPPED as it was: the
+deliver after a core reset (about 100 ns after the core leaves reset, since
+the ring answers REFUSED until two ``ring_clk`` cycles after the reset ends)
+reads 0. ``ring_rst_n`` alone leaves CLIPPED as it was: the
 bit lies in the core domain, and the first read after the ring reset
 returns the value held across it.
 
 A write clears every clip before it, including those that came after the
 read that prompted it. A host that lowers the beam weights on CLIPPED
 therefore writes STATUS first, lets the next tiles render and then reads
-it. Release 1.2 keeps ID at 0x4C57 and the block has no revision field, so
-software that relies on CLIPPED must learn the block's release from the
-chip.
+it. Software that relies on CLIPPED must learn the block's release from the
+chip, since ID does not change (Speed grades).
 
 Partition tables
 ~~~~~~~~~~~~~~~~

@@ -6,9 +6,16 @@ hardware-in-the-loop stimulator. For every laser shot it takes a 32 x 32 depth
 tile of the beam footprint, renders it into a 2,048-bin return waveform and
 plays the waveform to the DAC interface, aligned to the shot's trigger. The
 ASIC carries two copies, one for each emulated receive channel, on one
-register ring. The block is built in IHP SG13G2 at 150 MHz as a top level
+register ring. The block is built in IHP SG13G2 as a top level
 (``paola_lwr``) with four copies of one hardened render partition
 (``render_part``), 24 SRAMs in all.
+
+The core clock is the DAC rate over four, and the block comes in two speed
+grades. Release 2.0 is the 166.7 MHz grade, for a chip variant whose DAC runs
+at 666.7 MS/s. Releases 1.0 to 1.2 are the 150 MHz grade, for a 600 MS/s DAC,
+and are rebuilt from their own commits. Both grades have the same outline
+(3,230.40 x 2,153.60 um), pins and neighbours, and release 2.0 has the
+function of release 1.2, bit for bit at the ports.
 
 What is seen at the ports, the registers and the exact arithmetic is given in
 the interface document (PAOLA-LWR interface). This document explains how the
@@ -35,9 +42,12 @@ shot buffer. On a trigger, playback sends the oldest complete shot to the DAC,
 four samples a cycle.
 
 The latency from trigger to bin 0 is exactly 10 cycles, which is 40 DAC
-samples. Bin b therefore lies at (b + 40) x 0.25 m, the closest target is at
-10 m, and the reciprocal is taken of (range + 40 bins) squared, which is never
-zero.
+samples (66.7 ns in the 150 MHz grade, 60.0 ns in the 166.7 MHz grade). Bin b
+therefore lies at (b + 40) x the bin length, which is c / (2 x sample rate),
+0.25 m in the 150 MHz grade and 0.225 m in the 166.7 MHz grade. The closest
+target is at 10 m or 9 m respectively. The reciprocal is taken of (range + 40
+bins) squared, which is never zero. The arithmetic works in bins throughout,
+so it is the same in both grades.
 
 Units
 -----
@@ -176,12 +186,14 @@ Point Operations, Division). The exponent is applied only at the end, as a
 shift of the product with W x rho x c, so the intensity keeps its 16 bits of
 precision over the whole distance range.
 
-The intensity scale 2^22 was chosen so that a subsample of full weight at 10 m
-gives about 2,600 accumulator steps, of which the kernel's peak tap passes about 40%.
-With the beam weights the host then sets the brightness of a scene. A return at
-the far end (2,087 bins) gives about one step per subsample before the kernel,
-so it is lost after the kernel's truncation. That is 2,725 times weaker than at
-10 m, which matches the inverse square law.
+The intensity scale 2^22 was chosen so that a subsample of full weight at the
+closest target (R = 0, which is 10 m in the 150 MHz grade and 9 m in the
+166.7 MHz grade) gives about 2,600 accumulator steps, of which the kernel's
+peak tap passes about 40%. With the beam weights the host then sets the
+brightness of a scene. A return at the far end (2,087 bins) gives about one
+step per subsample before the kernel, so it is lost after the kernel's
+truncation. That is 2,725 times weaker than at R = 0, which matches the
+inverse square law.
 
 Shot cycle
 ----------
@@ -246,7 +258,8 @@ Clocks, resets and modes
      - shift
    * - core_clk
      - ``core_clk``
-     - 6.666 ns (150 MHz, the DAC rate over four)
+     - 6.000 ns (166.7 MHz) in release 2.0, 6.666 ns (150 MHz) in
+       releases 1.0 to 1.2, the DAC rate over four in both
      - 40 ns
    * - ring_clk
      - ``ring_clk``
@@ -278,8 +291,9 @@ four pins together. Registers of both levels share one mean arrival, every
 port budget counts from it, and every SRAM clock is aimed 0.40 ns ahead of
 it, within the window of -0.55 to -0.30 ns that the SRAMs' own timing allows.
 The trees, the arrivals at every SRAM clock pin, the port budgets and the
-hold arithmetic at the SRAM inputs are given, beside the figures of flat
-timing, in the clock plan document (PAOLA-LWR clock plan).
+hold arithmetic at the SRAM inputs are given in the clock plan document
+(PAOLA-LWR clock plan), beside the figures of flat timing. Those figures were
+measured on release 1.1 at 150 MHz.
 
 Floorplan
 ---------
@@ -541,20 +555,40 @@ numbers read from the kit's stream map) must be the same, tile by tile over
 the flattened top cell. ``make metal-trial-LEVEL`` rehearses the procedure
 at each level (run record ``runs/metal_trial.rst``).
 
-Release 1.2: the CLIPPED status bit
------------------------------------
+The CLIPPED status bit
+----------------------
 
-Release 1.2 adds STATUS bit 3, CLIPPED, which tells the host that a
-rendered waveform reached the DAC's full scale (interface document,
-STATUS.CLIPPED). It is made as a metal-only change on the base layers of
-release 1.1, with the top's spare cells. The partitions do not change, and
-neither do the frozen RTL and layout scripts: ``make layout`` still builds
-release 1.1, and release 1.2 is built from it.
+STATUS bit 3, CLIPPED, tells the host that a rendered waveform reached the
+DAC's full scale (interface document, STATUS.CLIPPED). Release 1.2 added it
+as a metal-only change on release 1.1. Release 2.0 has the same bit in the
+RTL, with the same behaviour at the ports.
+
+In release 2.0 the drain-and-sum stage raises ``code_clipped`` at every edge
+where a pair of drained words is valid and any of the eight 16-bit bin
+totals is 2^14 or more, that is where a code is clipped to 0x3FFF as it
+loads. The condition is taken from the same sum as the code, so it holds
+exactly when the exact four-way sum reaches 16,384 (Fixed-point formats).
+The register file keeps the bit in one flop, ``clipped``, which
+``code_clipped`` sets and a write to STATUS clears. A set at the edge of the
+write wins. The core reset clears the flop and the ring reset leaves it as
+it was. The flop is an ordinary scan flop on one of the top's core chains.
+
+Release 2.0's layout is built from this RTL by the normal flow, with no ECO.
+The spare clusters stay at both levels, for fixes to release 2.0 itself.
+
+Release 1.2: CLIPPED from spare cells
+-------------------------------------
+
+Release 1.2 built CLIPPED as a metal-only change on the base layers of
+release 1.1, from the top's spare cells, and this section is the record of
+that build. The partitions did not change, and neither did the frozen RTL
+and layout scripts of that release: ``make layout`` built release 1.1, and
+release 1.2 was built from it.
 
 The change in the RTL
 ~~~~~~~~~~~~~~~~~~~~~
 
-The patch in ``eco/`` (RTL, reference model and testbench) is applied by
+The patch in ``eco/`` (RTL, reference model and testbench) was applied by
 make to a copy under ``build/eco1/``. In the RTL, the drain-and-sum stage
 gives the register file one more signal, and the register file gets one
 flop:
@@ -673,6 +707,10 @@ cycle therefore observes none of the stuck-at faults of the clip logic, of
 the flop's data logic, of the STATUS read select and of the mux. The scan
 shift simulation of the changed netlist must still pass every chain,
 because the change adds nothing to the chains.
+
+This rule does not apply to release 2.0. There ``clipped`` is a scan flop
+like any other, so its patterns load and observe it through the chain and
+need no mask on ``read_data[3]``.
 
 Release 1.2 is checked as release 1.1 was, with its own sign-off
 configuration (``signoff/paola_lwr_eco1.toml``): the same locked limits, a
