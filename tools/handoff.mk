@@ -1,27 +1,12 @@
 # Hand-off views of both levels for the chip, from the routed databases
 
-# Release 1.2 by default: its top is release 1.1's with the metal-only
-# change; HANDOFF_RELEASE=1.1 gives release 1.1's views in their own folder.
-HANDOFF_RELEASE ?= 1.2
-ifeq ($(HANDOFF_RELEASE),1.2)
+# Release 2.0, the 166.7 MHz grade, as make layout builds it
 HANDOFF_DIR := build/handoff
 HANDOFF_LOGS := build/handoff_logs
-HANDOFF_TOP_DATABASE := build/eco1/layout/clip_eco.odb
-HANDOFF_TOP_FINAL := build/eco1/final/paola_lwr
-HANDOFF_TOP_SIGNOFF := build/signoff/paola_lwr_eco1
-HANDOFF_FLAT_TIMING := flat-timing-eco1
-HANDOFF_MEASURE_OUT := build/eco1/measure
-else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_DIR := build/handoff_1_1
-HANDOFF_LOGS := build/handoff_1_1_logs
 HANDOFF_TOP_DATABASE := build/paola_lwr/layout/finish.odb
 HANDOFF_TOP_FINAL := build/paola_lwr/final/paola_lwr
-HANDOFF_TOP_SIGNOFF := build/signoff/paola_lwr
 HANDOFF_FLAT_TIMING := flat-timing
 HANDOFF_MEASURE_OUT = $(MEASURE_OUT)
-else
-$(error HANDOFF_RELEASE is 1.1 or 1.2)
-endif
 HANDOFF_LEVELS := render_part paola_lwr
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
@@ -35,7 +20,7 @@ PARTITION_VIEWS ?= build/render_part/views
 
 handoff_database = $(if $(filter paola_lwr,$(1)),$(HANDOFF_TOP_DATABASE),build/$(1)/layout/finish.odb)
 handoff_final = $(if $(filter paola_lwr,$(1)),$(HANDOFF_TOP_FINAL),build/$(1)/final/$(1))
-handoff_signoff = $(if $(filter paola_lwr,$(1)),$(HANDOFF_TOP_SIGNOFF),build/signoff/$(1))
+handoff_signoff = build/signoff/$(CONFIG_$(1))
 
 # One layout-tool session of flow/handoff.tcl
 # $(1) level, $(2) view, $(3) output file, $(4) further environment
@@ -66,7 +51,7 @@ $(HANDOFF_DIR)/netlist/paola_lwr_flat.v: $(call handoff_database,paola_lwr) $(ca
 
 # Abstracts with antenna data
 # test_mode reaches nothing inside the partition (an unread input in
-# signoff/render_part.toml), so it is the one pin left without antenna data.
+# the partition's sign-off configuration), so it is the one pin left without antenna data.
 ANTENNA_UNREAD_render_part := test_mode
 ANTENNA_UNREAD_paola_lwr :=
 ANTENNA_KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef

@@ -130,23 +130,3 @@ check-floorplan-selftest: build/render_part/layout/place.odb
 	  build/render_part/layout/place.def > build/render_part/layout/bad_input.def
 	! LEVEL=render_part DEF=build/render_part/layout/bad_input.def FLOW_DIR=flow \
 	  $(PICTURE_TOOL) -no_splash -exit scripts/check_floorplan.tcl
-
-# Release 1.2: STATUS.CLIPPED as a metal-only change on release 1.1's
-# finished top. Its views go to build/eco1/final; release 1.1's stay as built.
-ECO1_STAGE_INPUTS := flow/stage.tcl flow/paola_lwr/settings.tcl flow/paola_lwr/clip_eco.tcl flow/spare_procs.tcl \
-  flow/clocked.tcl flow/antenna_check.tcl build/paola_lwr/layout/finish.odb build/eco1/clip_taps.tcl
-
-build/eco1/layout/clip_eco.odb: $(ECO1_STAGE_INPUTS)
-	@mkdir -p build/eco1/layout
-	@echo "layout paola_lwr clip_eco (release 1.2)"
-	@/usr/bin/time -f "layout paola_lwr clip_eco: %e s, %M kB" -a -o build/eco1/layout/times.txt \
-	  sh -c 'LEVEL=paola_lwr STAGE=clip_eco OUT_DIR=build/eco1/layout FINAL_DIR=build/eco1/final \
-	  PREVIOUS=build/paola_lwr/layout/finish.odb CLIP_TAPS=build/eco1/clip_taps.tcl NETLIST=$(NETLIST_paola_lwr) \
-	  SDC=$(SDC_paola_lwr) FLOW_DIR=flow PARTITION_VIEWS=$(PARTITION_VIEWS) ANTENNA_CHECKER=$(ANTENNA_CHECKER) \
-	  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log build/eco1/layout/clip_eco.log flow/stage.tcl \
-	  > build/eco1/layout/clip_eco.out 2>&1 || { tail -20 build/eco1/layout/clip_eco.out; exit 1; }'
-	@tail -1 build/eco1/layout/times.txt
-	@grep "^clip_eco:" build/eco1/layout/clip_eco.out
-
-.PHONY: eco1-layout
-eco1-layout: build/eco1/layout/clip_eco.odb

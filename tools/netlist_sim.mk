@@ -86,23 +86,3 @@ reset-x-selftest: tb/netlist/reset_x_tb.sv scripts/netlist_mutant.py $(NETSIM_NE
 	@$(call netsim_fail,reset_x_tb,render_part,$(NETSIM_BROKEN)/render_part_busy.v,$(NETSIM_BROKEN)/reset_busy,RESET X)
 	$(NETSIM_MUTANT) $(NETSIM_NETLIST_paola_lwr) --tie-reset '$(NETSIM_TOP_HOLDING_FLOP)' -o $(NETSIM_BROKEN)/paola_lwr_enable.v
 	@$(call netsim_fail,reset_x_tb,paola_lwr,$(NETSIM_BROKEN)/paola_lwr_enable.v,$(NETSIM_BROKEN)/reset_enable,RESET X)
-
-# Scan shift and reset from X on release 1.2's netlist, with the partition's
-# routed netlist and release 1.1's chains, which the change leaves alone
-NETSIM_PARTS_eco1 := $(NETSIM_PARTS_paola_lwr)
-NETSIM_DEFINES_eco1 := $(NETSIM_DEFINES_paola_lwr)
-
-$(NETSIM_DIR)/eco1/scan_chains.svh: scripts/scan_chains_to_sv.py $(call NETSIM_CHAINS,paola_lwr) build/eco1/layout/clip_eco.odb \
-    $(call NETSIM_CHAINS,render_part) $(NETSIM_PARTS_paola_lwr)
-	@mkdir -p $(NETSIM_DIR)/eco1
-	python3 scripts/scan_chains_to_sv.py $(call NETSIM_CHAINS,paola_lwr) --netlist build/eco1/final/paola_lwr.v \
-	  $(NETSIM_CHAIN_ARGS_paola_lwr) -o $@
-
-.PHONY: scan-shift-eco1 reset-x-eco1 netlist-sim-eco1
-scan-shift-eco1: $(NETSIM_DIR)/eco1/scan_chains.svh tb/netlist/scan_shift_tb.sv
-	@$(call netsim_pass,scan_shift_tb,eco1,build/eco1/final/paola_lwr.v,$(NETSIM_DIR)/eco1/scan_shift,SCAN)
-
-reset-x-eco1: tb/netlist/reset_x_tb.sv build/eco1/layout/clip_eco.odb $(NETSIM_PARTS_paola_lwr)
-	@$(call netsim_pass,reset_x_tb,eco1,build/eco1/final/paola_lwr.v,$(NETSIM_DIR)/eco1/reset_x,RESET X)
-
-netlist-sim-eco1: scan-shift-eco1 reset-x-eco1
