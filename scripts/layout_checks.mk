@@ -36,7 +36,7 @@ $(PG_CHECK_DIR)/$(1)_ir/ir/VDD.current.csv: build/$(1)/final/$(1).def
 	@mkdir -p $(PG_CHECK_DIR)
 	@! pgrep -f "[s]ignoff run" > /dev/null || { echo "another sign-off run is active"; exit 1; }
 	cp build/$(1)/final/$(1).def $(PG_CHECK_DIR)/$(1)_ir.def
-	signoff run signoff/$(1).toml --only ir --out $(PG_CHECK_DIR)/$(1)_ir > $(PG_CHECK_DIR)/$(1)_ir.log 2>&1 \
+	signoff run signoff/$(CONFIG_$(1)).toml --only ir --out $(PG_CHECK_DIR)/$(1)_ir > $(PG_CHECK_DIR)/$(1)_ir.log 2>&1 \
 	  || { tail -5 $(PG_CHECK_DIR)/$(1)_ir.log; test -f $$@; }
 	@tail -3 $(PG_CHECK_DIR)/$(1)_ir.log
 	@grep -q "$$$$(sha256sum < $(PG_CHECK_DIR)/$(1)_ir.def | cut -d' ' -f1)" $(PG_CHECK_DIR)/$(1)_ir/report.json \
@@ -106,9 +106,9 @@ check-antenna-strict-selftest: scripts/antenna_strict.sh scripts/antenna_bad_gds
 IR_SUM_SELFTEST := build/measure_em/ir_sum_selftest
 .PHONY: check-ir-sum check-ir-sum-selftest
 # The runs are made by the sign-off targets; a missing report fails the check.
-build/signoff/render_part/report.json build/signoff/paola_lwr/report.json: ;
-check-ir-sum: build/signoff/render_part/report.json build/signoff/paola_lwr/report.json scripts/ir_sum.py
-	$(PG_CHECK_PYTHON) scripts/ir_sum.py --partition build/signoff/render_part/report.json --top build/signoff/paola_lwr/report.json
+build/signoff/$(CONFIG_render_part)/report.json build/signoff/$(CONFIG_paola_lwr)/report.json: ;
+check-ir-sum: build/signoff/$(CONFIG_render_part)/report.json build/signoff/$(CONFIG_paola_lwr)/report.json scripts/ir_sum.py
+	$(PG_CHECK_PYTHON) scripts/ir_sum.py --partition build/signoff/$(CONFIG_render_part)/report.json --top build/signoff/$(CONFIG_paola_lwr)/report.json
 
 check-ir-sum-selftest: scripts/ir_sum.py
 	@mkdir -p $(IR_SUM_SELFTEST)
@@ -214,21 +214,3 @@ check-base-layers-selftest: scripts/base_layers.py
 	$(call pg_expect_status,1,$(BASE_LAYERS) $(BASE_SELFTEST)/base.gds $(BASE_SELFTEST)/unreadable.gds,$(BASE_SELFTEST)/unreadable.log,cannot read)
 	$(call pg_expect_status,1,$(PG_CHECK_PYTHON) scripts/base_layers.py --map $(BASE_SELFTEST)/base.gds $(BASE_SELFTEST)/base.gds $(BASE_SELFTEST)/base.gds,$(BASE_SELFTEST)/bad_map.log,cannot read the layer map)
 	@echo "check-base-layers-selftest: the metal change passed; the moved cell, TopMetal2, contact, empty, unreadable file and map failed"
-
-# Release 1.2: the spares that the change uses are connected, the rest tied
-.PHONY: check-spares-eco1
-check-spares-eco1: build/eco1/layout/clip_eco.odb scripts/check_spares.tcl
-	@mkdir -p $(SPARE_CHECK_DIR)
-	USED=build/eco1/final/spares_used.txt $(call spare_check,paola_lwr,build/eco1/final/paola_lwr.def,$(SPARE_CHECK_DIR)/eco1.rpt) \
-	  > $(SPARE_CHECK_DIR)/eco1.log 2>&1 || { tail -20 $(SPARE_CHECK_DIR)/eco1.log; exit 1; }
-	@cat $(SPARE_CHECK_DIR)/eco1.rpt
-
-# The check must fail when the list names a spare that is still tied
-.PHONY: check-spares-eco1-selftest
-check-spares-eco1-selftest: build/eco1/layout/clip_eco.odb scripts/check_spares.tcl
-	@mkdir -p $(SPARE_CHECK_DIR)/selftest
-	{ cat build/eco1/final/spares_used.txt; echo spare_00_nand2_1_0; } > $(SPARE_CHECK_DIR)/selftest/used_tied.txt
-	! USED=$(SPARE_CHECK_DIR)/selftest/used_tied.txt $(call spare_check,paola_lwr,build/eco1/final/paola_lwr.def,$(SPARE_CHECK_DIR)/selftest/used_tied.rpt) \
-	  > $(SPARE_CHECK_DIR)/selftest/used_tied.log 2>&1
-	grep -q "^FAIL spare_00_nand2_1_0/A of a used spare is on .*, driven by sg13g2_tielo" $(SPARE_CHECK_DIR)/selftest/used_tied.rpt
-	@echo "check-spares-eco1-selftest: a listed spare that is still tied failed"

@@ -6,7 +6,7 @@ MEASURE_STA ?= sta
 MEASURE_OPENROAD ?= openroad
 MEASURE_PYTHON ?= python3
 MEASURE_TCLSH ?= tclsh
-MEASURE_PENDING ?= signoff/pending
+MEASURE_PENDING ?= tb/pending
 MEASURE_PARTITIONS := u_part0 u_part1 u_part2 u_part3
 MEASURE_MODES := func shift
 MEASURE_CORNERS := slow fast
@@ -39,7 +39,7 @@ measure_flat = { mkdir -p $(3) && \
   || { tail -20 $(3)/$(1)_$(2).log; exit 1; }; }
 
 # Verdict over run summaries, each of which must be whole and pass
-# Accepted misses are to be listed in signoff/pending. That list is not read
+# Accepted misses are to be listed in tb/pending. That list is not read
 # yet, so every miss fails, and the message says so once the file exists.
 # $(1) summary files, $(2) number of runs, $(3) collected summary
 measure_judge = { cat $(1) > $(3) && cat $(3) && \
