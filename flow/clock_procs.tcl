@@ -337,8 +337,10 @@ proc root_chain_group {block name box} {
 # target, where that is nearer than the tap it has by more than 20 ps. Taps
 # farther than reach (um) are not taken, nor the nets of the region roots and
 # chains, whose loads would move the bands' means, unless sram_tap_chain_nets
-# allows the chain stages and heads, nor a net behind a clock gate, which
-# would stop the SRAM's clock with the gate. Where no tap comes
+# allows the chain stages and heads or sram_tap_root_nets the roots and
+# heads, nor a net behind a clock gate, which would stop the SRAM's clock with
+# the gate, nor a net at the fanout limit. A buffer fed by its band's SRAM
+# repeater keeps that tap. Where no tap comes
 # nearer, the buffer takes the master of sram_clock_buffer and
 # sram_clock_slower that comes nearest. Each buffer's best tap and master
 # so far are kept, and a buffer that came out worse goes back to them: after
@@ -349,6 +351,18 @@ proc root_chain_group {block name box} {
 # they stay.
 set ::sram_tap_best {}
 set ::sram_tap_reverted {}
+
+# A tap on a net that already drives the fanout limit would break it: at
+# 6.0 ns one SRAM tap took a band's first tree buffer to nine sinks.
+proc tap_has_room {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      incr loads
+    }
+  }
+  expr {$loads < 8}
+}
 
 # Region roots and heads as SRAM clock taps, where the level's settings
 # allow them. Both are strong buffers, so a tap's long wire moves their
@@ -393,6 +407,9 @@ proc sram_tap_plan {block targets tolerance wire_cost reach} {
         continue
       }
     }
+    if {![tap_has_room [$output getNet]]} {
+      continue
+    }
     lappend drivers [list [clock_port [$inst findITerm A]] [$output getNet] \
       [get_property [get_pins $name/X] arrival_max_rise] {*}[$inst getLocation]]
   }
@@ -432,6 +449,12 @@ proc sram_tap_plan {block targets tolerance wire_cost reach} {
       dict set ::sram_tap_best $name [list [$current getName] $master $error]
     }
     set frozen [expr {[dict exists $::sram_tap_reverted $name] ? [llength [dict get $::sram_tap_reverted $name]] : 0}]
+
+    # A buffer fed by its band's SRAM repeater keeps its tap: only its master moves.
+    set driver_iterm [$current getFirstOutput]
+    if {$driver_iterm ne "NULL" && [string match clock_*_sram_repeater [[$driver_iterm getInst] getName]]} {
+      set frozen [expr {max($frozen, 1)}]
+    }
     if {$frozen >= 2 || $error <= $tolerance} {
       lappend plan [list $buffer $arrival $target "" $error ""]
       continue

@@ -101,7 +101,7 @@ foreach inst [$block getInsts] {
   set output [$inst findITerm X]
   set tap_name [expr {[string match clkbuf* [$inst getName]] || ([sram_tap_roots] && [string match clock_*_root [$inst getName]]) || ([sram_tap_roots] && [string match clock_*_head [$inst getName]])}]
   if {$tap_name && $output ne "NULL" && [$output getNet] ne "NULL"
-      && ![behind_clock_gate $output]} {
+      && ![behind_clock_gate $output] && [tap_has_room [$output getNet]]} {
     lappend tree_drivers [list [clock_port [$inst findITerm A]] [$output getNet] \
       [get_property [get_pins [$inst getName]/X] arrival_max_rise] {*}[$inst getLocation]]
   }
@@ -128,12 +128,58 @@ dict for {inst pins} $early_pins {
   $buffer setPlacementStatus PLACED
   lappend early_buffers [list $buffer $target $pin_x $pin_y $clock_port]
 }
+
+# Head feeds
+# Where the level asks for it, the SRAM clock buffers of a band hang on one
+# repeater beside the band's head, so the long wires to the SRAMs load the
+# repeater and not the band's tree, and the SRAM clocks follow the band when
+# its chain changes. Only each buffer's master is tuned then.
+set head_fed {}
+if {[info exists sram_clock_head_feed] && $sram_clock_head_feed} {
+  set heads [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clock_*_head]
+  set feeds {}
+  foreach early $early_buffers {
+    lassign $early buffer target pin_x pin_y clock_port
+    set nearest ""
+    set nearest_distance 1e12
+    foreach head_name $heads {
+      set head [$block findInst $head_name]
+      lassign [$head getLocation] head_x head_y
+      set distance [expr {abs($head_x - $pin_x) + abs($head_y - $pin_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $head
+        set nearest_distance $distance
+      }
+    }
+    set head_name [$nearest getName]
+    if {![dict exists $feeds $head_name]} {
+      set band [string range $head_name 0 end-[string length _head]]
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_repeater] ${band}_sram_repeater]
+      set feed [odb::dbNet_create $block ${band}_sram_feed]
+      $feed setSigType CLOCK
+      connect_clock_tap [$repeater findITerm A] [[$nearest findITerm X] getNet]
+      [$repeater findITerm X] connect $feed
+      $repeater setLocation {*}[$nearest getLocation]
+      $repeater setPlacementStatus PLACED
+      dict set feeds $head_name $feed
+    }
+    [$buffer findITerm A] connect [dict get $feeds $head_name]
+    dict set head_fed [$buffer getName] $head_name
+    puts "sram clock: [$buffer getName] fed from $head_name through its band's SRAM repeater"
+  }
+}
 detailed_placement
+foreach repeater [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clock_*_sram_repeater] {
+  set_dont_touch [get_cells $repeater]
+}
 
 foreach round {1 2} {
   set buffer_delay $sram_clock_buffer_delay
   foreach early $early_buffers {
     lassign $early buffer target pin_x pin_y clock_port
+    if {[dict exists $head_fed [$buffer getName]]} {
+      continue
+    }
     set input [$buffer findITerm A]
     if {$round == 2} {
       set buffer_delay [expr {[get_property [get_pins [$buffer getName]/X] arrival_max_rise] \

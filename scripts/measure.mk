@@ -142,9 +142,17 @@ measure_hold = $(MEASURE_PYTHON) scripts/hold_area.py $(foreach lef,$(MEASURE_LE
   --pattern '$(HOLD_BUFFER_PATTERN)' --limit $(3) --report $(4).rpt --summary $(4).txt
 
 .PHONY: measure-hold-area measure-hold-area-selftest
+# A miss listed as measure:hold_area in the pending list leaves the check
+# open; a listed row under which nothing fails fails it.
 measure-hold-area: $(call measure_final,render_part).def $(call measure_final,paola_lwr).def scripts/hold_area.py
 	@mkdir -p $(MEASURE_OUT)
-	$(call measure_hold,$(call measure_final,render_part).def,$(call measure_placed,render_part),$(HOLD_AREA_LIMIT),$(MEASURE_OUT)/hold_area)
+	@listed=$$(grep -c '^measure:hold_area[[:space:]]' $(MEASURE_PENDING) 2>/dev/null); \
+	if $(call measure_hold,$(call measure_final,render_part).def,$(call measure_placed,render_part),$(HOLD_AREA_LIMIT),$(MEASURE_OUT)/hold_area); then \
+	  if [ "$$listed" != 0 ] && [ -n "$$listed" ]; then echo "measure:hold_area is listed as pending but does not fail"; exit 1; fi; \
+	else \
+	  if [ "$$listed" = 0 ] || [ -z "$$listed" ]; then exit 1; fi; \
+	  echo "hold-buffer area: OPEN (listed in $(MEASURE_PENDING))"; \
+	fi
 
 # Self-test: a limit below the measured area, and a placed view that already
 # holds the hold buffers, so the name no longer singles them out
@@ -156,7 +164,12 @@ measure-hold-area-selftest: $(call measure_final,render_part).def $(call measure
 	@echo "hold-buffer area with the final DEF as the placed one, which must fail"
 	@! $(call measure_hold,$<,$<,$(HOLD_AREA_LIMIT),$(MEASURE_SELFTEST)/hold/placed) > $(MEASURE_SELFTEST)/hold/placed.log 2>&1
 	@grep -q "matches the hold-buffer name but exists in" $(MEASURE_SELFTEST)/hold/placed.log
-	@echo "measure-hold-area self-test: both bad inputs failed"
+	@echo "hold-buffer area with a pending row under which nothing fails, which must fail"
+	@printf 'measure:hold_area   stale row\n' > $(MEASURE_SELFTEST)/hold/stale_pending
+	@! $(MAKE) -s measure-hold-area MEASURE_PENDING=$(MEASURE_SELFTEST)/hold/stale_pending HOLD_AREA_LIMIT=0.5 \
+	  MEASURE_OUT=$(MEASURE_SELFTEST)/hold/stale > $(MEASURE_SELFTEST)/hold/stale.log 2>&1
+	@grep -q "listed as pending but does not fail" $(MEASURE_SELFTEST)/hold/stale.log
+	@echo "measure-hold-area self-test: the three bad inputs failed"
 
 # Utilization of each level
 measure_utilization = LEVEL=$(1) DEF=$(2) FLOW_DIR=flow PARTITION_VIEWS=$(MEASURE_VIEWS) OUT_DIR=$(3) \

@@ -160,6 +160,13 @@ set sram_tap_weak_drivers {sg13g2_buf_1 sg13g2_buf_2}
 # then undid each other round after round.
 set sram_tap_chain_nets 0
 set sram_tap_root_nets 1
+# The top SRAM clock buffers of a band are fed from its head through one
+# repeater beside the head. Taps on the roots still loaded the bands with
+# wires of up to 1,400 um, and with an aim of 0.50 ns the chain and tap plans
+# undid each other again. One repeater for each SRAM took the north head to
+# ten loads.
+set sram_clock_head_feed 1
+set sram_clock_repeater sg13g2_buf_16
 # On the routed layout an SRAM clock buffer may move to a tap this far away
 # (um). The outer playback buffers stand about 1,400 um from the south band's
 # chain, below the middle channel.
