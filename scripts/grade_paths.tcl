@@ -36,8 +36,12 @@ proc ports_of {pattern} {
 # Each search frees the paths of the one before, so each worst path is
 # reported in full as soon as it is found.
 proc class_worst {title args} {
+  class_checks $title {max min} {*}$args
+}
+
+proc class_checks {title delays args} {
   global classes classes_paths
-  foreach delay {max min} {
+  foreach delay $delays {
     set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args]
     if {![llength $ends]} {
       error "grade paths: no [expr {$delay eq "max" ? "setup" : "hold"}] path for $title"
@@ -87,5 +91,11 @@ class_worst "configuration into the partitions" -through [pins_of {u_part*/cfg_v
 
 # Clip condition into the STATUS flag
 class_worst "clip condition" -to [pins_of u_register_file.clipped*/D]
+
+# Reset release into the partitions, clock gate enables, and the ring's
+# crossings into the core, which are bounded by one core period for setup
+class_worst "core reset into the partitions" -through [pins_of u_part*/core_rst_n]
+class_worst "clock gate enables" -to [pins_of *u_cell/GATE]
+class_checks "ring to core crossings" max -from [all_registers -clock ring_clk] -to [all_registers -clock core_clk]
 close $classes
 puts "grade paths: $classes_file"

@@ -209,6 +209,15 @@ $(MEASURE_OUT)/grade/%_classes.txt: $(call measure_final,paola_lwr).v $(call mea
 	  $(call measure_flat,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(MEASURE_OUT)/grade,$(call measure_final,paola_lwr).v,$(call measure_spef,paola_lwr,$(lastword $(subst _, ,$*))))
 	@test -s $@
 
+# Table of the path classes, baseline beside this layout, for the speed-grade
+# plan: make grade-table GRADE_BASELINE=folder GRADE_BASELINE_COMMIT=commit
+GRADE_TABLE ?= doc/speed_grade_classes.rst
+GRADE_RELEASE_COMMIT ?= $(shell git rev-parse --short HEAD)
+.PHONY: grade-table
+grade-table: $(foreach run,$(GRADE_PATH_RUNS),$(MEASURE_OUT)/grade/$(run)_classes.txt) scripts/grade_table.py
+	$(MEASURE_PYTHON) scripts/grade_table.py --baseline $(GRADE_BASELINE) --release $(MEASURE_OUT)/grade \
+	  --baseline-commit $(GRADE_BASELINE_COMMIT) --release-commit $(GRADE_RELEASE_COMMIT) --output $(GRADE_TABLE)
+
 .PHONY: measure measure-selftest
 measure: flat-timing measure-clock measure-hold-area measure-utilization
 measure-selftest: flat-timing-selftest measure-clock-selftest measure-hold-area-selftest measure-utilization-selftest
