@@ -1,7 +1,8 @@
 PAOLA-LWR clock plan
 ====================
 
-PAOLA-LWR runs on two clocks. ``core_clk`` (150 MHz, 6.666 ns) clocks the
+PAOLA-LWR runs on two clocks. ``core_clk`` (150 MHz, 6.666 ns, on releases
+1.x; 166.7 MHz, 6.000 ns, on release 2.0) clocks the
 top's datapath, its eight SRAMs and the four partitions with their sixteen
 banks. ``ring_clk`` (20 MHz) clocks only the ring node at the top, and its
 crossings into the core are synchronized. This document covers ``core_clk``.
@@ -9,6 +10,11 @@ The targets are a skew of at most 0.7 ns over every register and SRAM clock
 pin of both levels, an insertion of at most 5.1 ns from the subsystem's
 clock pin, and every SRAM clock inside the window derived under SRAM clock
 arrivals, all at the slow corner.
+
+This document gives the method and the figures of release 1.1. The
+166.7 MHz grade keeps the structure and adds the SRAM repeaters of the top's
+bands; its window, wall, budgets and measured figures are in the speed-grade
+document (section "Clock plan at 6.0 ns").
 
 Every figure in the measured column comes from ``make measure`` (flat
 timing of both levels with their extracted parasitics,
@@ -222,9 +228,8 @@ The latest register lies 0.094 ns after the mean on this layout, inside the
 written to the summary line of ``make measure-clock``
 (``sram_offset_worst``) at both corners, -0.509 ns at the slow corner and
 -0.163 ns at the fast corner on this layout. The arrival at every SRAM clock
-pin, at both corners, is listed in the table below.
-
-.. include:: clock_plan_srams.rst
+pin of release 2.0, at both corners, is listed in the speed-grade document
+(section "Release 2.0 against the plan").
 
 Hold at the SRAM inputs
 -----------------------

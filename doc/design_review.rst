@@ -400,3 +400,100 @@ builds.
        the stage leaves spare cells out of its reset and clock searches.
      - ``make equiv-eco1``; the ECO stage's report of the reset and clock
        it took.
+
+The rows of release 1.2 name its targets (``make equiv-eco1`` and the
+others), which are built at its commit, ``bd2a966``.
+
+Release 2.0
+-----------
+
+The plan of the 166.7 MHz grade (the speed-grade document's baseline,
+fixes and clock plan at 6.0 ns) went through the same review, by a reviewer
+who had only the specification, the clock plan and the grade's plan, and
+who reworked every budget of the plan. The plan was then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-1
+     - The SRAM read edge was taken as -0.16 ns without the 5% derate.
+       Bank 3 at an offset of -0.17 ns should then have met its read, but
+       flat timing missed it by 0.114 ns; with the derate on the worst
+       clock-to-output the edge is -0.44 ns, before the aim of -0.40 ns.
+     - serious
+     - The read edge is read from flat timing for each SRAM as its offset
+       plus its read slack (-0.125, -0.265 and -0.363 ns for banks,
+       playback and tile buffers), and the plan gives the window by group.
+       Every SRAM read meets setup on release 2.0.
+     - ``make grade-paths`` (SRAM read classes) and ``make
+       measure-clock`` on the layout of release 2.0; sign-off ``slack`` at
+       both levels.
+   * - G-2
+     - The baseline's clock buffer with nine sinks (fanout limit eight) had
+       no fix, and taps on roots and heads add loads to exactly those nets.
+     - serious
+     - A net at the fanout limit is no SRAM clock tap; the top's SRAM
+       buffers share one repeater per band, because one each took the north
+       head to ten loads.
+     - Sign-off ``electrical`` (fanout) at both levels.
+   * - G-3
+     - The wall of 5.61 ns left out the early edge from the SRAM inputs'
+       setup, which moves with the period, and the missing read terms of
+       G-1; the wall is then 5.73 to 5.89 ns.
+     - moderate
+     - The wall is taken where the earliest measured read edge (tile
+       buffers, -0.363 ns) meets the skew edge: 5.81 ns (172 MHz); the
+       input edge is given and does not bind; the derated Liberty case
+       (5.89 ns) is stated.
+     - The speed-grade plan, from ``make grade-paths`` on release 2.0.
+   * - G-4
+     - The classes that needed no fix were judged on a tree with 1.6 ns of
+       skew; the trigger's 0.917 ns would fall to about 0.27 ns once the
+       south band came back to the mean.
+     - moderate
+     - Every class is read again on release 2.0's layout (trigger +0.533
+       ns); the plan states that trigger to first DAC sample stays exactly
+       10 cycles.
+     - ``make grade-paths``; bench run ``trigger``.
+   * - G-5
+     - Root taps at the top still hang 1,400 um wires on the band's root,
+       which delays the same registers as a chain-stage tap did; with an
+       aim of 0.50 ns the chain and tap plans undid each other again.
+     - serious
+     - The top's SRAM buffers hang on one repeater beside each band's head;
+       the ECO stage changes only their masters.
+     - ``make measure-clock`` (every SRAM clock inside the window, skew
+       0.554 ns) and the ECO stage's log (chains unchanged after round 2).
+   * - G-6
+     - The useful skew of 0.15 ns holds only at the aim; an SRAM at the
+       early edge leaves none.
+     - minor
+     - The plan says so; the grade spends none.
+     - The speed-grade plan.
+   * - G-7
+     - Classes missing: the core reset into the partitions, the ring's
+       crossings into the core and the clock gate enables.
+     - minor
+     - ``scripts/grade_paths.tcl`` reports all three (reset recovery
+       +1.534 ns slow and removal +0.713 ns fast, gate enables +0.398 / +0.365 ns,
+       crossings +3.269 ns against one core period on release 2.0).
+     - ``make grade-paths``.
+   * - G-8
+     - The partition loses 0.666 ns on its inputs too (3.5 ns left, not
+       4.166 ns), which the budget table did not say.
+     - minor
+     - The budget table gives both sides.
+     - Sign-off ``slack`` of ``render_part_167`` with its port budgets.
+   * - G-9
+     - "Every other class has 0.7 ns or more" was false for the SRAM
+       inputs at 0.699 ns.
+     - minor
+     - The statement is taken from release 2.0's table (0.2 ns of setup
+       and 0.09 ns of hold or more).
+     - ``make grade-paths``.

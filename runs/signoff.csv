@@ -27,6 +27,20 @@ paola_lwr-eco1,setup_slack_ns,0.284188
 paola_lwr-eco1,synth_cells,6154
 paola_lwr-eco1,timed_endpoints,11898
 paola_lwr-eco1,wire_length_um,1.94368e+06
+paola_lwr_167,bench_cycles_per_shot,516
+paola_lwr_167,cell_area_um2,274343
+paola_lwr_167,core_area_um2,6.03861e+06
+paola_lwr_167,die_area_um2,6.95699e+06
+paola_lwr_167,excepted_endpoints,208
+paola_lwr_167,exceptions,12
+paola_lwr_167,hold_slack_ns,0.014873
+paola_lwr_167,max_delays_ns,96
+paola_lwr_167,period_ns,6
+paola_lwr_167,power_mw,185.51
+paola_lwr_167,setup_slack_ns,0.140807
+paola_lwr_167,synth_cells,6478
+paola_lwr_167,timed_endpoints,11900
+paola_lwr_167,wire_length_um,1.85457e+06
 render_part,bench_cycles_per_shot,516
 render_part,cell_area_um2,505978
 render_part,core_area_um2,1.20813e+06
@@ -41,3 +55,17 @@ render_part,setup_slack_ns,0.807181
 render_part,synth_cells,19683
 render_part,timed_endpoints,17738
 render_part,wire_length_um,1.55113e+06
+render_part_167,bench_cycles_per_shot,516
+render_part_167,cell_area_um2,507794
+render_part_167,core_area_um2,1.20813e+06
+render_part_167,die_area_um2,1.21703e+06
+render_part_167,excepted_endpoints,8
+render_part_167,exceptions,8
+render_part_167,hold_slack_ns,0.080414
+render_part_167,max_delays_ns,46
+render_part_167,period_ns,6
+render_part_167,power_mw,41.2771
+render_part_167,setup_slack_ns,0.182637
+render_part_167,synth_cells,19617
+render_part_167,timed_endpoints,17730
+render_part_167,wire_length_um,1.55293e+06
