@@ -8,6 +8,13 @@ ring. Each copy is a hard block that holds four copies of the render partition
 its pins, its TopMetal2 supply straps and the views described under Views.
 What each port does is given in the interface document (PAOLA-LWR interface).
 
+This document describes release 2.0, the 166.7 MHz grade for a chip with a
+666.7 MS/s DAC. It has the outline, pins, supply straps and neighbours of
+the 150 MHz part (releases 1.0 to 1.2), and its function at the ports is
+release 1.2's. What changes for the chip is the clock period, the power, the
+latency of the block's clock and the scan of STATUS.CLIPPED, each given
+below. Releases 1.x are rebuilt from their own commits (README).
+
 Outline
 -------
 
@@ -74,9 +81,10 @@ straps, at least 5 um from them, and they drop no via into the block.
 The static drop of 3% in the specification (section Power and routing) is
 spent inside the block, 2.0% in the partitions and 1.0% in the top's grid,
 counted from the TopMetal2 straps. The chip's own drop up to the straps comes
-on top of that. The block's sign-off run gives 172.47 mW for one copy on the
-workload at the typical corner, the four partitions' 154.17 mW included,
-which is about 144 mA at 1.2 V. Its IR analysis feeds every strap as an
+on top of that. The block's sign-off run gives 185.51 mW for one copy of
+release 2.0 on the workload at the typical corner and 166.7 MHz, the four
+partitions' 165.11 mW included, which is about 155 mA at 1.2 V (release 1.2
+drew 170.21 mW at 150 MHz). Its IR analysis feeds every strap as an
 ideal supply, so the current that a strap carries, up to 160 mA by the
 technology LEF, depends on where the chip feeds it (run record
 ``runs/ir.rst``).
@@ -93,7 +101,7 @@ Clocks
      - scan shift
    * - core_clk
      - ``core_clk``, north edge, Metal4, at the middle
-     - 6.666 ns (150 MHz)
+     - 6.000 ns (166.7 MHz) on release 2.0, 6.666 ns (150 MHz) on releases 1.x
      - 40 ns (25 MHz)
    * - ring_clk
      - ``ring_clk``, west edge, Metal3, among the ring pins
@@ -108,10 +116,12 @@ PAOLA-LWR clock plan). ``ring_clk`` is placed with the other ring pins.
 
 When the chip balances its tree, each copy's ``core_clk`` pin counts with the
 block's insertion from that pin to its register mean, because the port
-budgets below count from that mean. On the released layout that mean lies
-2.253 ns after the pin at the slow corner and 0.990 ns at the fast corner
-(an estimate), and the latest register or SRAM clock pin 2.383 ns after it,
-against the specification's 5.1 ns. The block's Liberty views state the
+budgets below count from that mean. On the layout of release 2.0 that mean
+lies 1.993 ns after the pin at the slow corner and 0.867 ns at the fast
+corner (an estimate), and the latest register or SRAM clock pin 2.083 ns
+after it, against the specification's 5.1 ns (release 1.2: 2.253, 0.990
+and 2.383 ns). The four partition clock pins arrive 0.70 ns after the
+block's pin at the slow corner. The block's Liberty views state the
 arrival at each port's registers, and flat timing with both levels' netlists
 and parasitics (``make flat-timing``) is the reference for any path that
 crosses the block's edge.
@@ -325,13 +335,13 @@ No chain needs a lockup latch, because each shifts on one clock. If the chip
 joins chains, a ring_clk chain must not be joined to a core_clk chain without
 one.
 
-From release 1.2 on, STATUS.CLIPPED is held in a spare flop that is on no
-chain (``spare_06_dfrbpq_1_0`` at the top). It is clocked in every shift
-cycle from logic that the chains load, so its state at capture is unknown.
-Test patterns for release 1.2 must treat it as a non-scan cell of unknown
-state and mask the capture of ``u_register_file.read_data[3]`` wherever a
-STATUS read can be selected; release 1.1's patterns do not hold for release
-1.2. The chains themselves are the same in both releases.
+In release 2.0 STATUS.CLIPPED is the register file's flop
+``u_register_file.clipped``, a scan flop on one of the top's core chains, so
+no capture needs a mask and patterns are generated for the block as it
+stands; release 1.x's patterns do not hold for it, since the chains were
+stitched again. In release 1.2 the bit was held in a spare flop on no chain
+(``spare_06_dfrbpq_1_0``), and its patterns must mask the capture of
+``u_register_file.read_data[3]`` wherever a STATUS read can be selected.
 
 Spare cells
 -----------
@@ -377,20 +387,15 @@ and ECO steps must not move them. A metal-only fix inside the block is made
 on the block's layout and released as a new version of it (specification,
 chapter "Spare cells").
 
-Release 1.2 uses 27 of the top's spares for STATUS.CLIPPED, in clusters 01
-to 03, 05 to 07, 15 and 16 (``build/eco1/final/spares_used.txt`` lists
-them, run record ``runs/clip_status_eco.rst``). Those spares now carry
-logic, and their tie connections are gone. The partitions' spares and the
-top's other 456 spares are unused, tied and open, as before; 15 of the
-top's 23 clusters are still whole.
+Release 2.0 uses none of them: every spare is tied and open, and every
+cluster whole. (Release 1.2 used 27 of the top's spares for STATUS.CLIPPED;
+run record ``runs/clip_status_eco.rst``.)
 
 Views
 -----
 
-``make handoff`` writes the views of release 1.2 to ``build/handoff/``, from
-the routed databases and the flat timing reports (``make handoff
-HANDOFF_RELEASE=1.1`` writes release 1.1's to ``build/handoff_1_1/``). The
-partition's views are the same in both releases:
+``make handoff`` writes the views of release 2.0 to ``build/handoff/``, from
+the routed databases and the flat timing reports:
 
 .. list-table::
    :header-rows: 1
@@ -420,31 +425,31 @@ corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V,
 -40 C). The kit's fast Liberty of the SRAMs is for -55 C, against -40 C for
 the cells, and every fast-corner view and figure is therefore an estimate.
 
-To rebuild the views from a clean checkout, ``make release-1.2`` builds
-both levels to GDS and release 1.2's top from them, and ``make handoff``
-writes the flat timing reports and collects the folder. The IR reports are
-those of the last ``make signoff``.
+To rebuild the views from a clean checkout, ``make layout`` builds both
+levels to GDS, and ``make handoff`` writes the flat timing reports and
+collects the folder. The IR reports are those of the last ``make signoff``.
 
 Open items
 ----------
 
-Release 1.1 passes the sign-off command's release run at both levels (run
-record ``runs/release_1_1.rst``); release 1.2's runs are recorded in
-``runs/release_1_2.rst``. What the chip team should still know:
+Release 2.0's sign-off runs are recorded in ``runs/release_2_0.rst``. What
+the chip team should still know:
 
-- Release 1.2 adds STATUS.CLIPPED (interface document). ID stays 0x4C57 and
-  the block has no revision field, so software that relies on the bit must
-  learn the block's release from the chip. Release 1.1 reads the bit as 0.
-- Release 1.2's scan patterns must mask ``read_data[3]`` as described under
-  Scan.
+- The core clock is 6.000 ns. The neighbours' delays (scene feed 3.0 ns,
+  trigger 3.3 ns, DAC 2.7 ns, ring 22 ns) are unchanged in ns, so each
+  interface keeps 0.666 ns less inside the block; the budgets above hold.
+- STATUS.CLIPPED is in the RTL. ID stays 0x4C57 and the block has no
+  revision field, so software learns the grade and release from the chip.
 - The top's tile-read registers do not share a clock branch with their
-  partition, as the clock plan first intended. Flat timing meets hold on
-  those paths with 0.286 ns at the fast corner.
+  partition, as the clock plan first intended: on that branch they would
+  be clocked 1.3 ns before the register mean, and the tile buffers' read
+  into them, the tightest SRAM read at 6.0 ns, would fail. Flat timing
+  meets hold on the tile words with 0.290 ns at the fast corner.
 - Every fast-corner figure and view rests on the kit's SRAM Liberty at
   -55 C and is an estimate.
 - The IR analysis stops at the TopMetal2 straps. The chip's drop up to them,
   and the straps' own drop, are the chip's to check.
-- Four mutant survivors of the testbench cannot be reached within the
-  interface contract (run record ``runs/mutants.rst``).
+- Mutant survivors of the testbench are listed in ``runs/mutants.rst``.
 - The block's Liberty views carry timing only, no power. Each copy draws
-  170.20 mW on the workload, its four partitions at 37.93 mW each included.
+  185.51 mW on the workload at 166.7 MHz, its four partitions at 41.28 mW
+  each included.

@@ -107,3 +107,46 @@ hand to a copy of the RTL and the bench was run on it with the simulator.
 The four that stay are listed as weaknesses of the bench. The top's bench now
 takes 40.7 s of simulation on a loaded machine (load average 8 to 12), over
 the 40 s target, and 28.1 s at the partition.
+
+Release 2.0
+-----------
+
+The release runs of ``render_part_167`` and ``paola_lwr_167`` on the layout
+of ``3966714`` passed the ``mutants`` check at both levels, with the locked
+testbench of release 1.2. The command drew these survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - what a test would need
+   * - both
+     - a clock gate's clock inverted (``rtl/common/paola_clock_gate.sv``),
+       ``u_tables.g_weight[15]`` and ``[18]``
+     - as in release 1.1: a table write and read back at the same edge
+       that the inverted gate shifts, which the interface does not allow
+   * - both
+     - ``g_bank[3].u_bank.access_valid`` never reset
+       (``rtl/render_part/render_bank.sv``)
+     - as in release 1.1: a drain start during the bank clear
+   * - paola_lwr
+     - ``u_part3.u_drain.sweeping`` stuck at 0 in ``~sweeping``
+       (``rtl/render_part/render_drain.sv``)
+     - as in release 1.1: a drain start during the bank clear
+   * - render_part
+     - ``word[k][9:8] == 2'b00`` stuck at 1 (``rtl/render_part/render_steering.sv``)
+     - as in release 1.1: a contribution above rounding for k = 0 or 1
+   * - paola_lwr
+     - ``u_tile_writer.g_buffer[0].hold_pending`` inverted in
+       ``hold_pending <= 1'b0`` (``rtl/top/tile_writer.sv``), new in this
+       draw
+     - none found by reasoning: the flag then stays set, so the hold
+       register writes its beat again on every write cycle, always the
+       same word to the same address, until the next beat of that buffer
+       loads it. No sequence at the ports was found that tells the two
+       apart; no simulation was run on it
+
+The testbench is locked for this release, so no test was added; the four
+survivors of release 1.1 stay the weaknesses recorded above, and the fifth
+is listed here as one more.

@@ -18,3 +18,5 @@ paola_lwr,spares_front_chain,92e4f05+changes,finish,0.548,0.000,0.038,,,6956989,
 paola_lwr,spares_tree_buffers,92e4f05+changes,finish,0.640,0.000,-0.022,,,6956989,0.2665,0.735,-0.148,top tree without buf_1 and buf_2; shift-mode removal at core_rst_n missed; hold buffers 1.94%; from make measure
 paola_lwr,release_1_1,025caec,finish,0.565,0.000,0.049,,,6956989,0.2637,0.603,-0.509,spare clusters at both levels; chain taps for the top SRAM clocks; reset delay cell; ECO 8 rounds; one antenna diode; flat timing; hold buffers 1.91%; render_part utilization 0.6653
 paola_lwr,release_1_2,0b45950,clip_eco,0.434,0.000,0.049,,,6956989,0.2637,0.603,-0.509,STATUS.CLIPPED in metal only on release 1.1's top (layout of bd2a966); 27 spares; 69 nets rerouted; no cell added or moved; from make measure-eco1; flat timing; hold buffers 1.91%; render_part utilization 0.6653
+paola_lwr,grade_167_baseline,8d5a7ce,finish,-0.114,-7.711,-0.001,,,6956989,0.2663,1.623,-0.978,"release 1.2 RTL with the clip status, release 1.1 flow, period 6.0 ns only; from make measure in a rebuild of the commit; flat timing; hold buffers 2.55%; render_part utilization 0.6711; not passing: clock, flat timing func slow, flat timing shift slow, hold buffers"
+paola_lwr,release_2_0,f6f7d09,finish,0.079,0.000,0.028,,,6956989,0.2648,0.554,-0.319,166.7 MHz grade; scene-feed ready logic; SRAM clocks on region roots and heads (partition) and on one repeater at each band head (top); ECO reroutes unwired nets; flat timing; hold buffers 1.89%; render_part utilization 0.6677

@@ -96,7 +96,7 @@ Run 8 is release 2.0's layout:
      - -0.978 to -0.006 ns
      - -0.463 to -0.319 ns
    * - hold buffers
-     - not measured (the measurement stopped at the failed flat timing)
+     - 2.55% (``make measure`` on a rebuild of ``8d5a7ce``)
      - 1.89%
    * - sign-off slack, render_part_167 (setup / hold)
      - -0.118 / +0.092 ns
