@@ -588,8 +588,8 @@ release 1.2 was built from it.
 The change in the RTL
 ~~~~~~~~~~~~~~~~~~~~~
 
-The patch in ``eco/`` (RTL, reference model and testbench) was applied by
-make to a copy under ``build/eco1/``. In the RTL, the drain-and-sum stage
+The patch in ``eco/`` of commit ``bd2a966`` (RTL, reference model and
+testbench) was applied by make to a copy under ``build/eco1/``. In the RTL, the drain-and-sum stage
 gives the register file one more signal, and the register file gets one
 flop:
 
@@ -712,8 +712,8 @@ This rule does not apply to release 2.0. There ``clipped`` is a scan flop
 like any other, so its patterns load and observe it through the chain and
 need no mask on ``read_data[3]``.
 
-Release 1.2 is checked as release 1.1 was, with its own sign-off
-configuration (``signoff/paola_lwr_eco1.toml``): the same locked limits, a
+Release 1.2 was checked as release 1.1 was, with its own sign-off
+configuration (``signoff/paola_lwr_eco1.toml`` at ``bd2a966``): the same locked limits, a
 frozen table that starts from release 1.1's top DEF and keeps placement,
 base layers, pins and outline with only Metal1 to TopMetal1 and Via1 to
 TopVia1 free, and goals of no cell added, removed, resized or moved. The
