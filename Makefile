@@ -43,8 +43,8 @@ $(addprefix early-,$(LEVELS)): early-%: place-%
 layout: finish-render_part views-render_part finish-paola_lwr
 
 # Sign-off of the routed levels: the checks that CI runs on every change, and
-# the release run. The partition goes first, since the top's levels check
-# reads the partition's whole run.
+# the release run. The top's levels and IR checks read the partition's whole
+# run, so make signoff runs the partition first.
 LAYOUT_CHECKS ?= constrained,exceptions,macros,grid,routing,slack
 .PHONY: $(addprefix layout-checks-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) signoff
 $(addprefix layout-checks-,$(LEVELS)): layout-checks-%: layout
@@ -58,14 +58,17 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: layout
 	  signoff run signoff/$(CONFIG_$*).toml --release --record -j $(SIGNOFF_JOBS) --out build/signoff/$(CONFIG_$*)
 	@cat build/signoff/$(CONFIG_$*).time
 
-signoff-paola_lwr: signoff-render_part
 
 # Everything from a clean checkout: both levels to GDS, the project's own
 # checks, then the release run of the sign-off command on the partition and
-# the top. The IR sum reads both runs, so it is made after them.
+# the top. The top's IR analysis takes each partition's current from the
+# partition's run, so the top's current density comes after that run, and
+# the IR sum reads both runs.
 signoff: layout $(addprefix equiv-final-,$(LEVELS)) netlist-sim measure grade-paths \
-    $(addprefix check-tm2-,$(LEVELS)) $(addprefix check-current-density-,$(LEVELS)) \
+    $(addprefix check-tm2-,$(LEVELS)) check-current-density-render_part \
     check-antenna-strict-paola_lwr $(addprefix check-spares-,$(LEVELS))
+	$(MAKE) signoff-render_part
+	$(MAKE) check-current-density-paola_lwr
 	$(MAKE) signoff-paola_lwr
 	$(MAKE) check-ir-sum
 
