@@ -55,8 +55,15 @@ SIGNOFF_JOBS ?= 12
 $(addprefix signoff-,$(LEVELS)): signoff-%: layout
 	@mkdir -p build/signoff
 	/usr/bin/time -f "$(CONFIG_$*): %e s, %M kB" -o build/signoff/$(CONFIG_$*).time \
-	  signoff run signoff/$(CONFIG_$*).toml --release --record -j $(SIGNOFF_JOBS) --out build/signoff/$(CONFIG_$*)
+	  signoff run signoff/$(CONFIG_$*).toml --release -j $(SIGNOFF_JOBS) --out build/signoff/$(CONFIG_$*)
 	@cat build/signoff/$(CONFIG_$*).time
+
+# The figures of runs/signoff.csv, which every release run compares with,
+# are written by a run of their own and committed.
+RECORD_CHECKS ?= bench,size,placement,routing,power,slack,exceptions,constrained
+.PHONY: $(addprefix record-,$(LEVELS))
+$(addprefix record-,$(LEVELS)): record-%: layout
+	signoff run signoff/$(CONFIG_$*).toml --only $(RECORD_CHECKS) --record -j $(SIGNOFF_JOBS) --out build/signoff/$(CONFIG_$*).record
 
 
 # Everything from a clean checkout: both levels to GDS, the project's own

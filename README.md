@@ -131,7 +131,8 @@ the project writes.
 | `make measure` | flat timing of both levels in both modes at both corners, clock, hold-buffer and utilization figures |
 | `make grade-paths` | the worst setup and hold path of each path class of the speed-grade plan (build/measure/grade) |
 | `make grade-table GRADE_BASELINE=dir GRADE_BASELINE_COMMIT=c` | doc/speed_grade_classes.rst, a baseline's classes beside this layout's |
-| `make signoff` | everything from a clean checkout: the layout, equivalence of the final netlists, netlist simulations, measurements, path classes, TopMetal2, current density, the stricter antenna deck, the spare checks, then `signoff run --release --record` on render_part_167 and then paola_lwr_167 (12 cores each), and the IR sum |
+| `make signoff` | everything from a clean checkout: the layout, equivalence of the final netlists, netlist simulations, measurements, path classes, TopMetal2, current density, the stricter antenna deck, the spare checks, then `signoff run --release` on render_part_167, the top's current density, `signoff run --release` on paola_lwr_167 (12 cores each), and the IR sum |
+| `make record-LEVEL` | writes the level's figures to runs/signoff.csv, with which every release run compares them (the top's run needs the partition's release run first) |
 | `make handoff` | the views for chip integration in build/handoff/ (doc/integration.rst) |
 | `make clock-plan-tables` | the SRAM arrival table of the speed-grade document, from flat timing |
 | `make pin-table` | the top's pin table for the integration notes, from the routed DEF |
