@@ -14,8 +14,11 @@ level, `paola_lwr`, with four copies of one hardened render partition,
 DAC (0.225 m bins): the same outline, pins and neighbours as the 150 MHz
 part, the function of release 1.2 bit for bit at the ports, and
 STATUS.CLIPPED in the RTL (doc/speed_grade.rst). `make layout` builds it.
-The figures below come from the layout built at commit `3966714`, the
-release runs of the sign-off command and the project's own checks on it
+It is signed off: one `make signoff` from a clean clone of `9459f47`
+rebuilt the layout of `3966714` byte for byte, passed every own check and
+ended `SIGNOFF PASS` at `render_part_167` (29 passed) and `paola_lwr_167`
+(31 passed) in 44 minutes. The figures below come from that run and from
+`make measure` and `make grade-paths` on the same layout
 (runs/release_2_0.rst).
 
 ## Releases
@@ -48,8 +51,8 @@ command; the release 1.2 column is that of runs/release_1_2.rst, at 150 MHz.
 | throughput, sustained workload | at most 544 cycles per shot | 516 | 516 | bench run `workload` |
 | core clock, setup, flat, slow corner, func | slack >= 0 at the grade's period | +0.079 ns at 6.000 ns (tile buffer read) | +0.434 ns at 6.666 ns | `make flat-timing` |
 | hold, flat, fast corner, func / shift | slack >= 0 | +0.094 ns / +0.028 ns (estimates) | +0.077 ns / +0.049 ns | same |
-| render_part sign-off, every check | SIGNOFF PASS | see runs/release_2_0.rst; setup +0.183 ns, hold +0.080 ns, 41.28 mW | PASS, setup +0.807 ns, hold +0.110 ns, 37.93 mW | `signoff run signoff/render_part_167.toml --release` |
-| top sign-off, every check | SIGNOFF PASS | see runs/release_2_0.rst; setup +0.141 ns, hold +0.015 ns, 185.51 mW | PASS, setup +0.284 ns, hold +0.047 ns, 170.21 mW | `signoff run signoff/paola_lwr_167.toml --release` |
+| render_part sign-off, every check | SIGNOFF PASS | PASS (release), setup +0.183 ns, hold +0.080 ns, 41.28 mW | PASS, setup +0.807 ns, hold +0.110 ns, 37.93 mW | `signoff run signoff/render_part_167.toml --release` |
+| top sign-off, every check | SIGNOFF PASS | PASS (release), setup +0.141 ns, hold +0.015 ns, 185.51 mW | PASS, setup +0.284 ns, hold +0.047 ns, 170.21 mW | `signoff run signoff/paola_lwr_167.toml --release` |
 | energy per shot on the workload (516 cycles) | | 574 nJ (185.51 mW x 3.096 us) | 585 nJ (170.21 mW x 3.440 us) | sign-off `power`, bench |
 | insertion from the subsystem clock pin | at most 5.1 ns | 2.083 ns | 2.354 ns | `make measure-clock` |
 | skew across both levels, flops and SRAM clock pins | at most 0.7 ns | 0.554 ns (fast corner 0.263 ns, an estimate) | 0.603 ns | `make measure-clock` |
@@ -57,10 +60,10 @@ command; the release 1.2 column is that of runs/release_1_2.rst, at 150 MHz.
 | SRAM clock pins | within the window of doc/speed_grade.rst (-0.55 to -0.30 ns, tile buffers to -0.363 ns) | -0.463 to -0.319 ns, all 40 | -0.509 to -0.382 ns | `make measure-clock` |
 | hold buffers | under 2% of the cell area | 1.89% | 1.91% | `make measure-hold-area` |
 | static IR drop, partition / top / sum | at most 2.0% / 1.0% / 3% | 0.103% / 0.093% / 0.196% | 0.059% / 0.068% / 0.127% | sign-off `ir`, `make check-ir-sum` |
-| grid current density | within the LEF's DC limits | see runs/release_2_0.rst | 0.17 | `make check-current-density-LEVEL` |
+| grid current density | within the LEF's DC limits | worst 0.25 of the limit (top, Metal1) | 0.17 | `make check-current-density-LEVEL` |
 | TopMetal2 spacing (TM2.bR) | no violation | none | none | `make check-tm2-LEVEL` |
-| antenna, top GDS with the partitions, stricter deck | no violation | see runs/release_2_0.rst | none | `make check-antenna-strict-paola_lwr` |
-| spare clusters | every stretch of rows, every cell within 250 um, inputs tied, outputs open | see runs/release_2_0.rst | 27 used at the top | `make check-spares-LEVEL` |
+| antenna, top GDS with the partitions, stricter deck | no violation | none | none | `make check-antenna-strict-paola_lwr` |
+| spare clusters | every stretch of rows, every cell within 250 um, inputs tied, outputs open | all tied and open; farthest cell 219.01 and 222.41 um | 27 used at the top | `make check-spares-LEVEL` |
 | partition utilization | 66% | 66.8% routed with the spares | 66.5% | `make measure-utilization` |
 | die | 1.5:1 within 7 mm2 | 3,230.40 x 2,153.60 um, 6.957 mm2 | the same | sign-off goal on `die_area_um2` |
 
@@ -82,6 +85,10 @@ Closed for release 2.0:
   routed netlists.
 - The hand-off views (`make handoff`) and the integration notes for the
   grade.
+- `make signoff` from a clean clone of `9459f47` with the locked limits
+  beside it: `SIGNOFF PASS` at `render_part_167` and `paola_lwr_167` with
+  `--release`, every own check and the IR sum (0.196%) passed; tb/pending
+  is empty (runs/release_2_0.rst).
 
 Open:
 - The top's tile-read registers do not share a clock branch with their
