@@ -745,6 +745,9 @@ partition is tested where it stands, by the top's testbench.
 - Ring accesses at every phase of ring_clk against core_clk, ring accesses
   while the core is in reset, each reset alone and together in mid-traffic at
   its minimum length, and an access in the first cycle after each reset ends.
+- STATUS.CLIPPED: set by a clipped code, cleared by a
+  write to STATUS, a clip on the edge of that write winning, cleared by the
+  core reset and kept by the ring reset (bench run ``clip``).
 - Two copies of the block on one ring (``tests/ring_pair``).
 
 The sustained workload keeps the feed full and triggers each shot as soon as
