@@ -62,7 +62,7 @@ NETSIM_MUTANT = python3 scripts/netlist_mutant.py
 scan-shift-selftest: $(NETSIM_DIR)/render_part/scan_chains.svh $(NETSIM_DIR)/paola_lwr/scan_chains.svh \
     tb/netlist/scan_shift_tb.sv scripts/netlist_mutant.py
 	@mkdir -p $(NETSIM_BROKEN)
-	sed '1s/ [0-9]*$$/ 1011/' $(call NETSIM_CHAINS,render_part) > $(NETSIM_BROKEN)/short_chains.txt
+	awk 'NR == 1 { $$NF = $$NF - 1 } { print }' $(call NETSIM_CHAINS,render_part) > $(NETSIM_BROKEN)/short_chains.txt
 	! python3 scripts/scan_chains_to_sv.py $(NETSIM_BROKEN)/short_chains.txt -o $(NETSIM_BROKEN)/short_chains.svh
 	$(NETSIM_MUTANT) $(NETSIM_NETLIST_render_part) --chains $(call NETSIM_CHAINS,render_part) \
 	  --tie-scd 2:500 -o $(NETSIM_BROKEN)/render_part_scan_tie.v
