@@ -49,6 +49,12 @@ read from. Every own check passed:
    * - IR sum (``check-ir-sum``)
      - 0.103% + 0.093% = 0.196% (at most 3%)
 
+The test command, ``.ci/run`` (``make ci``), passed on a clean clone of
+``2943b42`` in 23 minutes 30 seconds. Its first try, on ``9459f47``, failed
+in the chain-length self-test, whose broken chain report wrote the length
+that the partition's first chain now has (1,011); the self-test now
+shortens that chain by one.
+
 Release runs
 ------------
 

@@ -145,7 +145,7 @@ the project writes.
 | `make pin-table` | the top's pin table for the integration notes, from the routed DEF |
 | `make check-spares-LEVEL`, `make spare-maps` | the spare check of a routed level, and the pictures of its clusters |
 | `make check-base-layers OLD=a.gds NEW=b.gds` | compares two GDS files of one level on every layer but Metal1 to TopMetal1 and their vias, as a metal-only change must leave them |
-| `make metal-trial-LEVEL`, `make equiv-metal-trial-LEVEL` | the rehearsal of a metal-only change at a level (runs/metal_trial.rst, run on release 1.1, not on 2.0) and the equivalence of its netlist |
+| `make metal-trial-LEVEL`, `make equiv-metal-trial-LEVEL` | the rehearsal of a metal-only change at a level (runs/metal_trial.rst; on the 2.0 layout both levels passed the base-layer comparison, and the equivalence was not run) and the equivalence of its netlist |
 | `make -s run-row RUN=name NOTES="text"` | one row of the run table runs/runs.csv for the layouts in build/, read from the outputs of `make measure`. New rows of the table are made this way. |
 
 | folder | contents |
