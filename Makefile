@@ -19,9 +19,9 @@ SDC_SOURCED_paola_lwr := constraints/common.sdc constraints/grade.sdc constraint
 synth: $(addprefix synth-,$(LEVELS))
 equiv: $(addprefix equiv-,$(LEVELS))
 
-# Sign-off configurations of the speed grade (release 2.0, 166.7 MHz)
-CONFIG_render_part := render_part_167
-CONFIG_paola_lwr := paola_lwr_167
+# Sign-off configurations of release 2.1 (166.7 MHz, power recovery)
+CONFIG_render_part := render_part_167_lp
+CONFIG_paola_lwr := paola_lwr_167_lp
 
 include tools/*.mk
 include scripts/measure.mk

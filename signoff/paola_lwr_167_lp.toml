@@ -1,5 +1,5 @@
-# Subsystem top level, release 2.0 (166.7 MHz): the implementation's side of sign-off
-include = "signoff/paola_lwr_167.limits.toml"
+# Subsystem top level, release 2.1 (166.7 MHz, power recovery): the implementation's side of sign-off
+include = "signoff/paola_lwr_167_lp.limits.toml"
 design = "designs/paola_lwr_167.json"
 
 [files]
@@ -18,7 +18,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "render_part"
 lef = "build/render_part/views/render_part.lef"
 gds = "build/render_part/final/render_part.gds"
-report = "build/signoff/render_part_167/report.json"
+report = "build/signoff/render_part_167_lp/report.json"
 lib = { slow = "build/render_part/views/render_part_slow.lib", typical = "build/render_part/views/render_part_typ.lib", fast = "build/render_part/views/render_part_fast.lib" }
 
 [[mode]]

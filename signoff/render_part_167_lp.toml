@@ -1,5 +1,5 @@
-# Render partition, release 2.0 (166.7 MHz): the implementation's side of sign-off
-include = "signoff/render_part_167.limits.toml"
+# Render partition, release 2.1 (166.7 MHz, power recovery): the implementation's side of sign-off
+include = "signoff/render_part_167_lp.limits.toml"
 design = "designs/render_part_167.json"
 
 [files]
