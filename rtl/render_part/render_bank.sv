@@ -4,9 +4,11 @@
 // three writes still in flight are forwarded, newest first. The read of
 // subsample n lands on the edge where subsample n-3 is written, so a read of
 // that same word is not issued and the forwarded value serves instead.
+// Each stage group is clocked only while a request or a sweep step needs it.
 module render_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        request_valid,
   input  logic [7:0]  request_addr,
   input  logic [11:0] request_low,
@@ -75,12 +77,50 @@ module render_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage clocks
+  // The write stage also runs while a request is in the issue or access
+  // stage, so the two older writes are still shifted into history for its
+  // forwarding.
+  logic issue_stage_enable;
+  logic update_stage_enable;
+  logic write_stage_enable;
+  logic issue_clk;
+  logic update_clk;
+  logic write_clk;
+
+  assign issue_stage_enable  = request_valid | sweep_read;
+  assign update_stage_enable = issue_valid | access_valid;
+  assign write_stage_enable  = issue_valid | access_valid | update_valid | sweep_write;
+
+  paola_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (issue_stage_enable),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  paola_clock_gate u_update_gate (
+    .clk       (clk),
+    .enable    (update_stage_enable),
+    .scan_en   (scan_en),
+    .gated_clk (update_clk)
+  );
+
+  paola_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_stage_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     read_addr    <= request_valid ? request_addr : sweep_read_addr;
     issue_low    <= request_low;
     issue_high   <= request_high;
     issue_match  <= match;
+  end
 
+  always_ff @(posedge update_clk) begin
     access_addr  <= read_addr;
     access_low   <= issue_low;
     access_high  <= issue_high;
@@ -95,6 +135,7 @@ module render_bank (
   render_bank_ram u_ram (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
     .read_data    (read_data),
@@ -123,7 +164,7 @@ module render_bank (
   assign high_result = high_sum[16] ? 16'hFFFF : high_sum[15:0];
 
   // Write, or a clear from the sweep
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     write_addr    <= update_valid ? update_addr : sweep_write_addr;
     write_data    <= update_valid ? {high_result, low_result} : 32'b0;
     history1_data <= write_data;

@@ -2,6 +2,7 @@
 module render_bank_ram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [7:0]  read_addr,
   output logic [31:0] read_data,
@@ -50,8 +51,27 @@ module render_bank_ram (
     .B_BIST_BM   (32'b0)
   );
 
-  // The read takes most of the cycle, so DOUT goes straight into a register.
-  always_ff @(posedge clk) begin
+  // The read takes most of the cycle, so DOUT goes straight into a register,
+  // which is clocked only on the edge after a read.
+  logic read_done;
+  logic read_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= read_enable;
+    end
+  end
+
+  paola_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_done),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= macro_read;
   end
 

@@ -2,10 +2,13 @@
 // reciprocal of the squared distance normalised, seeded from the table and
 // refined by one Newton-Raphson step. A subsample enters every cycle and its
 // intensity leaves 11 edges later. Each 16-bit product is split in two
-// stages, byte-wise partial products first and their sum after.
+// stages, byte-wise partial products first and their sum after. The stages
+// are clocked in three groups, each only while a subsample enters or moves
+// through it.
 module render_intensity (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [15:0] in_range,
   input  logic [7:0]  in_reflectance,
@@ -14,6 +17,7 @@ module render_intensity (
   output logic [4:0]  seed_index,
   input  logic [15:0] seed,
   output logic [3:0]  next_phase,
+  output logic        next_valid,
   output logic        out_valid,
   output logic [15:0] out_intensity,
   output logic [10:0] out_bin
@@ -34,12 +38,45 @@ module render_intensity (
     end
   end
 
+  // Stage clocks
+  logic front_enable;
+  logic middle_enable;
+  logic back_enable;
+  logic front_clk;
+  logic middle_clk;
+  logic back_clk;
+
+  assign front_enable  = in_valid | (|valid[4:2]);
+  assign middle_enable = |valid[8:5];
+  assign back_enable   = |valid[11:9];
+
+  paola_clock_gate u_front_gate (
+    .clk       (clk),
+    .enable    (front_enable),
+    .scan_en   (scan_en),
+    .gated_clk (front_clk)
+  );
+
+  paola_clock_gate u_middle_gate (
+    .clk       (clk),
+    .enable    (middle_enable),
+    .scan_en   (scan_en),
+    .gated_clk (middle_clk)
+  );
+
+  paola_clock_gate u_back_gate (
+    .clk       (clk),
+    .enable    (back_enable),
+    .scan_en   (scan_en),
+    .gated_clk (back_clk)
+  );
+
   // Stage 2: P1 = W x rho, D = R + 40 x 32
   logic [15:0] product1;
   logic [16:0] distance;
   logic [7:0]  cosine;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     product1 <= in_weight * in_reflectance;
     distance <= {1'b0, in_range} + 17'd1280;
     cosine   <= in_cosine;
@@ -53,7 +90,7 @@ module render_intensity (
 
   assign product2_full = product1 * cosine;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     square_high  <= distance[16:9] * distance[16:9];
     square_cross <= distance[16:9] * distance[8:0];
     square_low   <= distance[8:0] * distance[8:0];
@@ -62,7 +99,7 @@ module render_intensity (
   // Stage 4: Q = D x D, below 2^33
   logic [32:0] square;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     square <= {square_high[14:0], 18'b0} + {6'b0, square_cross, 10'b0} + {15'b0, square_low};
   end
 
@@ -93,7 +130,7 @@ module render_intensity (
 
   logic [14:0] mantissa_5;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     mantissa_5 <= mantissa;
   end
 
@@ -104,7 +141,7 @@ module render_intensity (
 
   assign mantissa_full = {1'b1, mantissa_5};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge middle_clk) begin
     newton_high <= mantissa_full * seed_pipe[5][15:8];
     newton_low  <= mantissa_full * seed_pipe[5][7:0];
   end
@@ -117,7 +154,7 @@ module render_intensity (
 
   assign newton_rest = 33'h0_8000_7FFF - {1'b0, newton_high, 8'b0} - {9'b0, newton_low};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge middle_clk) begin
     correction <= newton_rest[32] ? 17'd0 : newton_rest[31:15];
   end
 
@@ -125,7 +162,7 @@ module render_intensity (
   logic [24:0] refine_high;
   logic [23:0] refine_low;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge middle_clk) begin
     refine_high <= seed_pipe[7] * correction[16:8];
     refine_low  <= seed_pipe[7] * correction[7:0];
   end
@@ -136,7 +173,7 @@ module render_intensity (
 
   assign refine_product = {refine_high, 8'b0} + {9'b0, refine_low};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge middle_clk) begin
     reciprocal <= (|refine_product[32:31]) ? 16'hFFFF : refine_product[30:15];
   end
 
@@ -144,7 +181,7 @@ module render_intensity (
   logic [23:0] intensity_high;
   logic [23:0] intensity_low;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge back_clk) begin
     intensity_high <= product2_pipe[9] * reciprocal[15:8];
     intensity_low  <= product2_pipe[9] * reciprocal[7:0];
   end
@@ -152,7 +189,7 @@ module render_intensity (
   // Stage 11: full product
   logic [31:0] intensity_product;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge back_clk) begin
     intensity_product <= {intensity_high, 8'b0} + {8'b0, intensity_low};
   end
 
@@ -161,23 +198,32 @@ module render_intensity (
 
   assign intensity_shifted = intensity_product >> (5'd15 + 5'(shift_pipe[11]));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge back_clk) begin
     out_intensity <= (|intensity_shifted[31:16]) ? 16'hFFFF : intensity_shifted[15:0];
   end
 
-  // Carried fields
-  always_ff @(posedge clk) begin
+  // Carried fields, each stage on its group's clock
+  always_ff @(posedge front_clk) begin
     range_pipe[2]    <= in_range[15:1];
     product2_pipe[3] <= product2_full[23:8];
     shift_pipe[5]    <= shift;
     seed_pipe[5]     <= seed;
-    for (int s = 3; s <= 12; s++) begin
+    for (int s = 3; s <= 5; s++) begin
       range_pipe[s] <= range_pipe[s-1];
     end
-    for (int s = 4; s <= 9; s++) begin
+    for (int s = 4; s <= 5; s++) begin
       product2_pipe[s] <= product2_pipe[s-1];
     end
-    for (int s = 6; s <= 11; s++) begin
+  end
+
+  always_ff @(posedge middle_clk) begin
+    for (int s = 6; s <= 9; s++) begin
+      range_pipe[s] <= range_pipe[s-1];
+    end
+    for (int s = 6; s <= 9; s++) begin
+      product2_pipe[s] <= product2_pipe[s-1];
+    end
+    for (int s = 6; s <= 9; s++) begin
       shift_pipe[s] <= shift_pipe[s-1];
     end
     for (int s = 6; s <= 7; s++) begin
@@ -185,7 +231,17 @@ module render_intensity (
     end
   end
 
+  always_ff @(posedge back_clk) begin
+    for (int s = 10; s <= 12; s++) begin
+      range_pipe[s] <= range_pipe[s-1];
+    end
+    for (int s = 10; s <= 11; s++) begin
+      shift_pipe[s] <= shift_pipe[s-1];
+    end
+  end
+
   assign next_phase = range_pipe[11][3:0];
+  assign next_valid = valid[11];
   assign out_valid  = valid[12];
   assign out_bin    = range_pipe[12][14:4];
 

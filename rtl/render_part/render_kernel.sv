@@ -4,7 +4,9 @@ module render_kernel
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic [KERNEL_TAPS-1:0][7:0]   kernel_row,
+  input  logic                          in_next_valid,
   input  logic                          in_valid,
   input  logic [15:0]                   in_intensity,
   input  logic [10:0]                   in_bin,
@@ -16,9 +18,22 @@ module render_kernel
   logic [KERNEL_TAPS-1:0][7:0]  coefficient;
   logic [KERNEL_TAPS-1:0][23:0] product;
 
+  // Clocked while a subsample is one stage ahead or here
+  logic kernel_enable;
+  logic kernel_clk;
+
+  assign kernel_enable = in_next_valid | in_valid;
+
+  paola_clock_gate u_kernel_gate (
+    .clk       (clk),
+    .enable    (kernel_enable),
+    .scan_en   (scan_en),
+    .gated_clk (kernel_clk)
+  );
+
   // The row is looked up one stage ahead of the intensity, to keep the table
   // read out of the multiply.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge kernel_clk) begin
     coefficient <= kernel_row;
   end
 
@@ -36,7 +51,7 @@ module render_kernel
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge kernel_clk) begin
     out_bin <= in_bin;
     for (int t = 0; t < KERNEL_TAPS; t++) begin
       out_contribution[t] <= product[t][23:12];

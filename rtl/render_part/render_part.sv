@@ -47,10 +47,17 @@ module render_part
   end
 
   // Words come at most every other cycle, so the word stays for its high half.
-  always_ff @(posedge core_clk) begin
-    if (tile_valid) begin
-      word_data <= tile_data;
-    end
+  logic word_clk;
+
+  paola_clock_gate u_word_gate (
+    .clk       (core_clk),
+    .enable    (tile_valid),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_data <= tile_data;
   end
 
   // One subsample a cycle, low half first
@@ -75,7 +82,20 @@ module render_part
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Subsample registers, clocked for each half of a word
+  logic sample_enable;
+  logic sample_clk;
+
+  assign sample_enable = word_valid | high_half;
+
+  paola_clock_gate u_sample_gate (
+    .clk       (core_clk),
+    .enable    (sample_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     sample <= high_half ? word_data[63:32] : word_data[31:0];
     if (word_valid) begin
       sample_weight <= weight;
@@ -109,12 +129,14 @@ module render_part
 
   // Intensity
   logic        intensity_valid;
+  logic        intensity_next_valid;
   logic [15:0] intensity;
   logic [10:0] intensity_bin;
 
   render_intensity u_intensity (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .in_valid       (sample_valid),
     .in_range       (sample[15:0]),
     .in_reflectance (sample[23:16]),
@@ -123,6 +145,7 @@ module render_part
     .seed_index     (seed_index),
     .seed           (seed),
     .next_phase     (kernel_phase),
+    .next_valid     (intensity_next_valid),
     .out_valid      (intensity_valid),
     .out_intensity  (intensity),
     .out_bin        (intensity_bin)
@@ -140,7 +163,9 @@ module render_part
   render_kernel u_kernel (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .kernel_row       (kernel_row),
+    .in_next_valid    (intensity_next_valid),
     .in_valid         (intensity_valid),
     .in_intensity     (intensity),
     .in_bin           (intensity_bin),
@@ -186,6 +211,7 @@ module render_part
     render_bank u_bank (
       .clk              (core_clk),
       .rst_n            (core_rst_n),
+      .scan_en          (scan_en),
       .request_valid    (request_valid[k]),
       .request_addr     (request_addr[k]),
       .request_low      (request_low[k]),
