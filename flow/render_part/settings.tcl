@@ -81,7 +81,7 @@ set sync_first_stage *stage1*
 
 # Placement
 set place_density 0.70
-set band_exceptions {*.u_bank.issue_* *.u_bank.read_enable* *.u_bank.read_addr*}
+set band_exceptions {*.u_bank.issue_* *.u_bank.u_issue_gate.* *.u_bank.read_enable* *.u_bank.read_addr*}
 set drain_owners {u_drain.drain_data u_drain.drain_valid u_drain.u_drain_gate}
 set band_trunk_ports {scan_en core_rst_n}
 set trunk_buffer sg13g2_buf_16
