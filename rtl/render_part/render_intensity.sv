@@ -25,10 +25,16 @@ module render_intensity (
 
   // Stages 2 to 12; the range keeps its bin and phase, R[15:1]
   logic [12:2]       valid;
-  logic [14:0]       range_pipe    [2:12];
-  logic [15:0]       product2_pipe [3:9];
-  logic [3:0]        shift_pipe    [5:11];
-  logic [15:0]       seed_pipe     [5:7];
+  logic [14:0]       range_front     [2:5];
+  logic [14:0]       range_middle    [6:9];
+  logic [14:0]       range_back      [10:12];
+  logic [15:0]       product2_front  [3:5];
+  logic [15:0]       product2_middle [6:9];
+  logic [3:0]        shift_front;
+  logic [3:0]        shift_middle    [6:9];
+  logic [3:0]        shift_back      [10:11];
+  logic [15:0]       seed_front;
+  logic [15:0]       seed_middle     [6:7];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,8 +148,8 @@ module render_intensity (
   assign mantissa_full = {1'b1, mantissa_5};
 
   always_ff @(posedge middle_clk) begin
-    newton_high <= mantissa_full * seed_pipe[5][15:8];
-    newton_low  <= mantissa_full * seed_pipe[5][7:0];
+    newton_high <= mantissa_full * seed_front[15:8];
+    newton_low  <= mantissa_full * seed_front[7:0];
   end
 
   // Stage 7: U = 65536 - ((M x Y0) >> 15), or 0 below zero. This is computed
@@ -163,8 +169,8 @@ module render_intensity (
   logic [23:0] refine_low;
 
   always_ff @(posedge middle_clk) begin
-    refine_high <= seed_pipe[7] * correction[16:8];
-    refine_low  <= seed_pipe[7] * correction[7:0];
+    refine_high <= seed_middle[7] * correction[16:8];
+    refine_low  <= seed_middle[7] * correction[7:0];
   end
 
   // Stage 9: Y1 = min(65535, (Y0 x U) >> 15)
@@ -182,8 +188,8 @@ module render_intensity (
   logic [23:0] intensity_low;
 
   always_ff @(posedge back_clk) begin
-    intensity_high <= product2_pipe[9] * reciprocal[15:8];
-    intensity_low  <= product2_pipe[9] * reciprocal[7:0];
+    intensity_high <= product2_middle[9] * reciprocal[15:8];
+    intensity_low  <= product2_middle[9] * reciprocal[7:0];
   end
 
   // Stage 11: full product
@@ -196,53 +202,51 @@ module render_intensity (
   // Stage 12: I = min(65535, product >> (e + 5)), e + 5 = 15 + shift
   logic [31:0] intensity_shifted;
 
-  assign intensity_shifted = intensity_product >> (5'd15 + 5'(shift_pipe[11]));
+  assign intensity_shifted = intensity_product >> (5'd15 + 5'(shift_back[11]));
 
   always_ff @(posedge back_clk) begin
     out_intensity <= (|intensity_shifted[31:16]) ? 16'hFFFF : intensity_shifted[15:0];
   end
 
-  // Carried fields, each stage on its group's clock
+  // Carried fields, each stage group on its own clock
   always_ff @(posedge front_clk) begin
-    range_pipe[2]    <= in_range[15:1];
-    product2_pipe[3] <= product2_full[23:8];
-    shift_pipe[5]    <= shift;
-    seed_pipe[5]     <= seed;
+    range_front[2]    <= in_range[15:1];
+    product2_front[3] <= product2_full[23:8];
+    shift_front       <= shift;
+    seed_front        <= seed;
     for (int s = 3; s <= 5; s++) begin
-      range_pipe[s] <= range_pipe[s-1];
+      range_front[s] <= range_front[s-1];
     end
     for (int s = 4; s <= 5; s++) begin
-      product2_pipe[s] <= product2_pipe[s-1];
+      product2_front[s] <= product2_front[s-1];
     end
   end
 
   always_ff @(posedge middle_clk) begin
-    for (int s = 6; s <= 9; s++) begin
-      range_pipe[s] <= range_pipe[s-1];
+    range_middle[6]    <= range_front[5];
+    product2_middle[6] <= product2_front[5];
+    shift_middle[6]    <= shift_front;
+    seed_middle[6]     <= seed_front;
+    for (int s = 7; s <= 9; s++) begin
+      range_middle[s]    <= range_middle[s-1];
+      product2_middle[s] <= product2_middle[s-1];
+      shift_middle[s]    <= shift_middle[s-1];
     end
-    for (int s = 6; s <= 9; s++) begin
-      product2_pipe[s] <= product2_pipe[s-1];
-    end
-    for (int s = 6; s <= 9; s++) begin
-      shift_pipe[s] <= shift_pipe[s-1];
-    end
-    for (int s = 6; s <= 7; s++) begin
-      seed_pipe[s] <= seed_pipe[s-1];
-    end
+    seed_middle[7] <= seed_middle[6];
   end
 
   always_ff @(posedge back_clk) begin
-    for (int s = 10; s <= 12; s++) begin
-      range_pipe[s] <= range_pipe[s-1];
+    range_back[10] <= range_middle[9];
+    shift_back[10] <= shift_middle[9];
+    for (int s = 11; s <= 12; s++) begin
+      range_back[s] <= range_back[s-1];
     end
-    for (int s = 10; s <= 11; s++) begin
-      shift_pipe[s] <= shift_pipe[s-1];
-    end
+    shift_back[11] <= shift_back[10];
   end
 
-  assign next_phase = range_pipe[11][3:0];
+  assign next_phase = range_back[11][3:0];
   assign next_valid = valid[11];
   assign out_valid  = valid[12];
-  assign out_bin    = range_pipe[12][14:4];
+  assign out_bin    = range_back[12][14:4];
 
 endmodule
