@@ -41,6 +41,20 @@ paola_lwr_167,setup_slack_ns,0.140807
 paola_lwr_167,synth_cells,6478
 paola_lwr_167,timed_endpoints,11900
 paola_lwr_167,wire_length_um,1.85457e+06
+paola_lwr_167_lp,bench_cycles_per_shot,516
+paola_lwr_167_lp,cell_area_um2,269056
+paola_lwr_167_lp,core_area_um2,6.03861e+06
+paola_lwr_167_lp,die_area_um2,6.95699e+06
+paola_lwr_167_lp,excepted_endpoints,208
+paola_lwr_167_lp,exceptions,12
+paola_lwr_167_lp,hold_slack_ns,0.062167
+paola_lwr_167_lp,max_delays_ns,96
+paola_lwr_167_lp,period_ns,6
+paola_lwr_167_lp,power_mw,140.051
+paola_lwr_167_lp,setup_slack_ns,0.171386
+paola_lwr_167_lp,synth_cells,6478
+paola_lwr_167_lp,timed_endpoints,11900
+paola_lwr_167_lp,wire_length_um,1.88307e+06
 render_part,bench_cycles_per_shot,516
 render_part,cell_area_um2,505978
 render_part,core_area_um2,1.20813e+06
@@ -69,3 +83,17 @@ render_part_167,setup_slack_ns,0.182637
 render_part_167,synth_cells,19617
 render_part_167,timed_endpoints,17730
 render_part_167,wire_length_um,1.55293e+06
+render_part_167_lp,bench_cycles_per_shot,516
+render_part_167_lp,cell_area_um2,511928
+render_part_167_lp,core_area_um2,1.20813e+06
+render_part_167_lp,die_area_um2,1.21703e+06
+render_part_167_lp,excepted_endpoints,8
+render_part_167_lp,exceptions,8
+render_part_167_lp,hold_slack_ns,0.039381
+render_part_167_lp,max_delays_ns,46
+render_part_167_lp,period_ns,6
+render_part_167_lp,power_mw,29.9088
+render_part_167_lp,setup_slack_ns,0.228073
+render_part_167_lp,synth_cells,19670
+render_part_167_lp,timed_endpoints,17806
+render_part_167_lp,wire_length_um,1.60284e+06
