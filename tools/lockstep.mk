@@ -7,6 +7,7 @@ LOCKSTEP_RANDOM_TESTS ?= model
 LOCKSTEP_RANDOM_SEED ?= 5
 LOCKSTEP_RUNS := $(LOCKSTEP_TESTS) $(addsuffix -random,$(LOCKSTEP_RANDOM_TESTS))
 LOCKSTEP_JOBS ?= 8
+LOCKSTEP_SIM_THREADS ?=
 LOCKSTEP_TIMEOUT ?= 1800
 LOCKSTEP_OWN := tests/lockstep/paola_lwr_lockstep.sv tests/lockstep/unit_activity.sv
 LOCKSTEP_BENCH := tb/paola_model_pkg.sv tb/paola_model_check_pkg.sv tb/paola_tb.sv
@@ -33,7 +34,7 @@ $(LOCKSTEP_DIR)/current.f: $(RTL_paola_lwr) tests/lockstep/rename_modules.py
 # $(1) log, $(2) file list of the current copy, $(3) run options
 lockstep_sim = mkdir -p $(dir $(1)) && timeout $(LOCKSTEP_TIMEOUT) poppy sim -f $(LOCKSTEP_DIR)/release.f -f $(2) \
   $(LOCKSTEP_OWN) $(LOCKSTEP_BENCH) $(SIM_MODELS) --top paola_tb -DFUNCTIONAL --seed 1 \
-  +period_ns=6.0 $(3) > $(1) 2>&1
+  $(if $(LOCKSTEP_SIM_THREADS),--threads $(LOCKSTEP_SIM_THREADS) --build-threads $(LOCKSTEP_SIM_THREADS)) +period_ns=6.0 $(3) > $(1) 2>&1
 
 # Options of each run. The random runs start both copies from drawn register
 # values instead of X, and the wrapper checks that the draw took effect.
@@ -92,3 +93,79 @@ unit-activity: lockstep-workload
 	  || { echo "unit-activity: no table in $(LOCKSTEP_DIR)/workload.log"; exit 1; }
 	@test -s $(LOCKSTEP_DIR)/unit_activity.csv || { echo "unit-activity: no $(LOCKSTEP_DIR)/unit_activity.csv"; exit 1; }
 	@sed -n '/^UNIT ACTIVITY over/,/^UNIT ACTIVITY written/p' $(LOCKSTEP_DIR)/workload.log
+
+# Bank lockstep: the current render_bank against release 2.0's in a bench of
+# its own, on random render phases, sweeps and core resets. Each seed runs
+# BANK_LOCKSTEP_CYCLES clock cycles in one simulator thread.
+BANK_LOCKSTEP_DIR := $(LOCKSTEP_DIR)/bank
+BANK_LOCKSTEP_RTL := rtl/common/paola_clock_gate.sv rtl/render_part/render_bank_ram.sv rtl/render_part/render_bank.sv
+BANK_LOCKSTEP_TB := tests/bank_lockstep/bank_lockstep_tb.sv
+BANK_LOCKSTEP_SEEDS ?= 1 2 3
+BANK_LOCKSTEP_CYCLES ?= 1000000
+BANK_LOCKSTEP_OPTIONS ?=
+BANK_LOCKSTEP_JOBS ?= 4
+BANK_LOCKSTEP_PATCHES := drop_issue_valid drop_access_valid read_gate_late
+
+# The self-test's unpatched copy runs first as its control.
+BANK_LOCKSTEP_SELFTEST_CYCLES ?= 300000
+BANK_LOCKSTEP_SELFTEST_OPTIONS :=
+
+# Bank files only, patched first where a patch is given, render_bank renamed
+# $(1) folder, $(2) patch
+bank_lockstep_copy = rm -rf $(1) && mkdir -p $(1) && cp --parents $(BANK_LOCKSTEP_RTL) $(1)/ \
+  $(if $(2),&& patch -s -p1 -d $(1) < $(2)) \
+  && $(LOCKSTEP_RENAME) $(1) --rename render_bank=current_render_bank --list $(1).f > /dev/null
+
+# $(1) log, $(2) file list of the current copy, $(3) seed, $(4) cycles, $(5) run options
+bank_lockstep_sim = mkdir -p $(dir $(1)) && timeout $(LOCKSTEP_TIMEOUT) poppy sim -f $(LOCKSTEP_DIR)/release.f -f $(2) \
+  $(BANK_LOCKSTEP_TB) $(SIM_MODELS) --top bank_lockstep_tb -DFUNCTIONAL --seed 1 --threads 1 --build-threads 1 \
+  +seed=$(3) +cycles=$(4) $(5) > $(1) 2>&1
+
+$(BANK_LOCKSTEP_DIR)/current.f: $(BANK_LOCKSTEP_RTL) tests/lockstep/rename_modules.py
+	$(call bank_lockstep_copy,$(BANK_LOCKSTEP_DIR)/current)
+
+# A seed passes on exit 0 with the bench's pass line and no fail line
+.PHONY: bank-lockstep bank-lockstep-selftest
+.PHONY: $(addprefix bank-lockstep-seed-,$(BANK_LOCKSTEP_SEEDS))
+.PHONY: $(addprefix bank-lockstep-selftest-,control $(BANK_LOCKSTEP_PATCHES))
+$(addprefix bank-lockstep-seed-,$(BANK_LOCKSTEP_SEEDS)): bank-lockstep-seed-%: $(LOCKSTEP_DIR)/release.f $(BANK_LOCKSTEP_DIR)/current.f $(BANK_LOCKSTEP_TB)
+	@$(call bank_lockstep_sim,$(BANK_LOCKSTEP_DIR)/seed$*.log,$(BANK_LOCKSTEP_DIR)/current.f,$*,$(BANK_LOCKSTEP_CYCLES),$(BANK_LOCKSTEP_OPTIONS)) \
+	  || { grep -m 5 'BENCH FAIL' $(BANK_LOCKSTEP_DIR)/seed$*.log; \
+	       grep '^BANK LOCKSTEP' $(BANK_LOCKSTEP_DIR)/seed$*.log || tail -5 $(BANK_LOCKSTEP_DIR)/seed$*.log; \
+	       echo "bank-lockstep seed $*: simulation failed"; exit 1; }
+	@grep -qx 'BENCH PASS' $(BANK_LOCKSTEP_DIR)/seed$*.log || { echo "bank-lockstep seed $*: no BENCH PASS"; exit 1; }
+	@! grep -m 5 'BENCH FAIL' $(BANK_LOCKSTEP_DIR)/seed$*.log || { echo "bank-lockstep seed $*: fail lines"; exit 1; }
+	@grep '^BANK LOCKSTEP' $(BANK_LOCKSTEP_DIR)/seed$*.log
+
+bank-lockstep:
+	@$(MAKE) --no-print-directory --output-sync=target -k -j $(BANK_LOCKSTEP_JOBS) $(addprefix bank-lockstep-seed-,$(BANK_LOCKSTEP_SEEDS)); status=$$?; \
+	  echo "Bank lockstep seeds:"; \
+	  for seed in $(BANK_LOCKSTEP_SEEDS); do \
+	    summary=$$(grep -m 1 '^BANK LOCKSTEP \(PASS\|FAIL\)' $(BANK_LOCKSTEP_DIR)/seed$$seed.log 2>/dev/null || echo 'no BANK LOCKSTEP line'); \
+	    bench=$$(grep -m 1 -x 'BENCH PASS\|BENCH FAIL with [0-9]* errors' $(BANK_LOCKSTEP_DIR)/seed$$seed.log 2>/dev/null \
+	      || echo 'no BENCH line'); \
+	    printf '  seed %-4s %-28s %s\n' "$$seed" "$$bench" "$$summary"; \
+	  done; \
+	  exit $$status
+
+# Self-test: the unpatched copy must pass, and every patched copy must fail
+# on a read_data difference.
+bank-lockstep-selftest-control: $(LOCKSTEP_DIR)/release.f $(BANK_LOCKSTEP_DIR)/current.f $(BANK_LOCKSTEP_TB)
+	@$(call bank_lockstep_sim,$(BANK_LOCKSTEP_DIR)/selftest/control.log,$(BANK_LOCKSTEP_DIR)/current.f,1,$(BANK_LOCKSTEP_SELFTEST_CYCLES),$(BANK_LOCKSTEP_SELFTEST_OPTIONS)) \
+	  || { grep -m 5 'BENCH FAIL' $(BANK_LOCKSTEP_DIR)/selftest/control.log; echo "bank-lockstep-selftest: the control run failed"; exit 1; }
+	@grep -qx 'BENCH PASS' $(BANK_LOCKSTEP_DIR)/selftest/control.log || { echo "bank-lockstep-selftest: no BENCH PASS in the control run"; exit 1; }
+	@echo "bank-lockstep-selftest: control passed"
+
+$(addprefix bank-lockstep-selftest-,$(BANK_LOCKSTEP_PATCHES)): bank-lockstep-selftest-%: $(LOCKSTEP_DIR)/release.f \
+    $(BANK_LOCKSTEP_TB) tests/bank_lockstep/%.patch
+	@$(call bank_lockstep_copy,$(BANK_LOCKSTEP_DIR)/selftest/$*,tests/bank_lockstep/$*.patch)
+	@if $(call bank_lockstep_sim,$(BANK_LOCKSTEP_DIR)/selftest/$*.log,$(BANK_LOCKSTEP_DIR)/selftest/$*.f,1,$(BANK_LOCKSTEP_SELFTEST_CYCLES),$(BANK_LOCKSTEP_SELFTEST_OPTIONS)); then \
+	  echo "bank-lockstep-selftest: the copy with $*.patch passed"; exit 1; fi
+	@grep -m 1 'BENCH FAIL .*lockstep: read_data' $(BANK_LOCKSTEP_DIR)/selftest/$*.log \
+	  || { tail -5 $(BANK_LOCKSTEP_DIR)/selftest/$*.log; echo "bank-lockstep-selftest: no read_data difference with $*.patch"; exit 1; }
+	@grep -m 1 '^BANK LOCKSTEP FAIL' $(BANK_LOCKSTEP_DIR)/selftest/$*.log
+	@echo "bank-lockstep-selftest: $*.patch caught"
+
+bank-lockstep-selftest:
+	@$(MAKE) --no-print-directory --output-sync=target -k -j $(BANK_LOCKSTEP_JOBS) $(addprefix bank-lockstep-selftest-,control $(BANK_LOCKSTEP_PATCHES))
+	@echo "bank-lockstep-selftest: the control passed and every patched copy failed"
