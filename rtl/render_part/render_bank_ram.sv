@@ -52,14 +52,16 @@ module render_bank_ram (
   );
 
   // The read takes most of the cycle, so DOUT goes straight into a register,
-  // which is clocked only on the edge after a read. read_done has no reset,
-  // so that a read just before a reset is still captured, as it was when
-  // the register took DOUT on every edge.
+  // which is clocked only on the edge after a read.
   logic read_done;
   logic read_clk;
 
-  always_ff @(posedge clk) begin
-    read_done <= read_enable;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= read_enable;
+    end
   end
 
   paola_clock_gate u_read_gate (
