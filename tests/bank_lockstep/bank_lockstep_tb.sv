@@ -86,17 +86,32 @@ module bank_lockstep_tb;
   endfunction
 
   // Lockstep compare, a quarter period after every edge from the first reset on
+  // A reset clears read_done, so the current bank's read data register keeps
+  // its word until the edge after the next read, where release 2.0's took the
+  // SRAM output on every edge. Nothing reads the register in that time, so
+  // the compare waits for that capture.
   bit     armed;
+  bit     holding;
   longint compared_edges;
+  longint skipped_edges;
   longint reset_edge;
 
   always @(negedge rst_n) begin
     armed      = 1'b1;
+    holding    = 1'b1;
     reset_edge = edges;
   end
 
+  always @(posedge clk) begin
+    if (u_current.u_ram.read_done) begin
+      holding = 1'b0;
+    end
+  end
+
   always @(clk) begin
-    if (armed) begin
+    if (armed && holding) begin
+      skipped_edges++;
+    end else if (armed) begin
       #(PERIOD / 4.0);
       compared_edges++;
       if (read_data !== release_read_data) begin
@@ -451,8 +466,8 @@ module bank_lockstep_tb;
     string names [7] = '{"0", "1", "2", "3", "4", "5-8", "9-40"};
     string line;
 
-    $display("BANK LOCKSTEP seed %0d: %0d edges, %0d compared, %0d render phases, %0d drains, %0d clears",
-             seed, edges, compared_edges, render_phases, drain_sweeps, clear_sweeps);
+    $display("BANK LOCKSTEP seed %0d: %0d edges, %0d compared, %0d between a reset and its first read, %0d render phases, %0d drains, %0d clears",
+             seed, edges, compared_edges, skipped_edges, render_phases, drain_sweeps, clear_sweeps);
     $display("BANK LOCKSTEP core resets: %0d in a render phase, %0d in a drain, %0d in a clear, %0d between phases%s",
              render_resets, drain_resets, clear_resets, idle_resets,
              reset_after_idle ? ", each after two idle cycles" : "");
