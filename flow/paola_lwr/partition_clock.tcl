@@ -49,6 +49,43 @@ set_dont_touch [get_cells {clock_*_band_root clock_*_band_head}]
 # The trees for the top's own sinks
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -buf_list $cts_buffers
 
+# Clock ports within the fanout limit
+# The tree builder once left ring_clk driving nine loads against the limit
+# of eight. The loads nearest the port then move behind one buffer beside
+# them, since they come early anyway.
+foreach port [lmap bterm [$block getBTerms] {$bterm getName}] {
+  set net [[$block findBTerm $port] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads [$net getITerms]
+  set excess [expr {[llength $loads] - $cts_cluster_size}]
+  if {$excess <= 0} {
+    continue
+  }
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set by_distance {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend by_distance [list [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}] $iterm]
+  }
+  set moved [lmap entry [lrange [lsort -integer -index 0 $by_distance] 0 $excess] {lindex $entry 1}]
+  set near_net [clock_net $block ${port}_near]
+  set x 0
+  set y 0
+  foreach iterm $moved {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    $iterm disconnect
+    $iterm connect $near_net
+  }
+  set count [llength $moved]
+  place_buffer $block $port_fanout_buffer ${port}_near_buffer \
+    [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}] $net $near_net
+  puts "clock fanout: $count loads of $port behind ${port}_near_buffer"
+}
+
 # Trunk: root below the port, branches between partition pairs, leaves at the pins
 set trunk_net [clock_net $block partition_clock_trunk]
 place_buffer $block $partition_trunk_buffer partition_clock_root $port_x $trunk_y $port_net $trunk_net

@@ -127,6 +127,8 @@ set cts_max_skew 0.3
 # the routed wires and an SRAM clock buffer added, a buf_1 on a branch took
 # 0.37 ns and left the registers below it up to 0.29 ns after the mean.
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Buffer for the loads that a clock port has over the fanout limit
+set port_fanout_buffer sg13g2_buf_8
 set early_clock_masters [list $buffer_master]
 set early_clock_pins {A_CLK}
 set sram_clock_lead 0.40
