@@ -27,6 +27,7 @@ include tools/*.mk
 include scripts/measure.mk
 include scripts/layout_checks.mk
 include scripts/integration.mk
+include scripts/power.mk
 
 # Sign-off command: bench, early checks
 SIGNOFF_CHECKS ?= lock,design,bench,mutants
