@@ -88,4 +88,5 @@ ci: synth equiv place-render_part place-paola_lwr \
     netlist-sim netlist-sim-selftest measure measure-selftest grade-paths \
     $(addprefix check-tm2-,$(LEVELS)) check-tm2-selftest check-current-density-selftest check-antenna-strict-selftest \
     lef-antenna-selftest pin-table-selftest check-ir-sum-selftest run-row-selftest \
-    $(addprefix check-spares-,$(LEVELS)) check-spares-selftest check-base-layers-selftest
+    $(addprefix check-spares-,$(LEVELS)) check-spares-selftest check-base-layers-selftest \
+    lockstep lockstep-selftest bank-lockstep bank-lockstep-selftest power-estimate-selftest
