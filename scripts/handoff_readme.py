@@ -2,6 +2,7 @@
 """README.txt of the hand-off folder: the design, its corners, the flat timing and every file."""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -78,6 +79,23 @@ def liberty_conditions(path):
     return float(temperature.group(1)), float(voltage.group(1))
 
 
+def liberty_power(path, clock):
+    """Leakage and clock-pin rise energy of a view, as the Liberty file gives them."""
+    text = read(path)
+    if not re.search(r"^\s*capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)\s*;", text, re.M | re.I) or \
+            not re.search(r'^\s*voltage_unit\s*:\s*"?1V"?\s*;', text, re.M):
+        raise Failure(f"{path} does not give capacitance in pF and voltage in V, so its energy unit is not pJ")
+    leakage = re.search(r"^\s*cell_leakage_power\s*:\s*([\d.eE+-]+)\s*;", text, re.M)
+    unit = re.search(r"^\s*leakage_power_unit\s*:\s*\"?(\d+)([munpf]?W)\"?\s*;", text, re.M)
+    pin = re.search(r'^\s*pin\s*\(\s*"?%s"?\s*\)\s*\{(.*?)(?=^\s*(?:pin|bus)\s*\(|\Z)' % clock, text, re.M | re.S)
+    energy = pin and re.search(r"internal_power\s*\(\s*\)\s*\{\s*rise_power\s*\(\s*scalar\s*\)\s*\{\s*"
+                               r"values\s*\(\s*\"([\d.eE+-]+)\"", pin.group(1))
+    if not leakage or not unit or not energy:
+        raise Failure(f"{path} carries no cell_leakage_power with its unit or no internal power on {clock}")
+    scale = {"W": 1e6, "mW": 1e3, "uW": 1.0, "nW": 1e-3, "pW": 1e-6, "fW": 1e-9}[unit.group(2)]
+    return float(leakage.group(1)) * float(unit.group(1)) * scale, float(energy.group(1))
+
+
 def flat_timing(path):
     runs = []
     for line in read(path).splitlines():
@@ -127,6 +145,8 @@ def describe(name, partition_antenna):
     match = re.match(r"(lib|sdc)/(\w+)_([a-z]+)\.(lib|sdc)$", name)
     if match and match.group(1) == "lib":
         note = f"timing view, {match.group(3)} corner"
+        if match.group(3) == "typ":
+            note = "timing and workload power view, typ corner"
     elif match:
         note = f"{match.group(2)}, {match.group(3)} mode"
     reasons = []
@@ -236,6 +256,27 @@ def write_readme(arguments):
             f"The views of {listed(arguments.exceptions_left_out.split())} do not carry the path exceptions that "
             f"end at or pass through internal pins, such as the bound from the resets to the registers' clear "
             f"pins, so on those paths they may be tighter than the SDC.")
+
+    # Power in the typical view
+    report = arguments.power_report
+    try:
+        run = json.loads(read(report))
+        figures = run["figures"]
+        workload = float(figures["workload_ns"])
+    except (ValueError, KeyError, TypeError):
+        raise Failure(f"{report} gives no figures with workload_ns")
+    leakage, energy = liberty_power(os.path.join(folder, f"lib/{TOP}_typ.lib"), "core_clk")
+    text += "\n" + wrap(
+        f"lib/{TOP}_typ.lib also carries the power of one copy of the block, its {count(len(partitions))} partitions "
+        f"included, as the sign-off run {run.get('name', report)} measured it on the workload ({workload / 1000:.1f} us) at the "
+        f"typical corner. The leakage is the cell's cell_leakage_power ({leakage:.2f} uW), and the dynamic power is "
+        f"the internal power of the rising edge of core_clk, {energy:.1f} pJ a cycle, which is "
+        f"{energy / period:.2f} mW at {period:.3f} ns.")
+    text += "\n" + wrap(
+        "Both figures are averages over the workload, not a model per arc or per state. A chip-level power tool "
+        "therefore scales the dynamic power with the rate at which it toggles core_clk, and sees nothing of how "
+        "the block's activity differs from the workload. The slow and fast views carry timing only, because the "
+        "run measures power at the typical corner alone.")
     text += "\n" + wrap(
         "The files in sdc/ are the constraints of each level and mode as the layout tool read them on the routed "
         "database with the clock tree marked as built. The port budgets count from the tree's mean arrival, so "
@@ -323,6 +364,7 @@ def main():
     parser.add_argument("--corner-libs", nargs=2, action="append", required=True, metavar=("CORNER", "LIBRARIES"),
                         help="the kit's Liberty files of a corner")
     parser.add_argument("--rules", required=True, help="extraction rules")
+    parser.add_argument("--power-report", required=True, help="report.json of the top's sign-off run")
     parser.add_argument("--antenna", action="append", required=True, help="report of scripts/lef_antenna.py")
     parser.add_argument("--ir-levels", default="", help="levels whose IR reports belong in ir/")
     parser.add_argument("--views-without-wires", default="", help="corners of partition views timed without wires")
