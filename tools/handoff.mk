@@ -1,6 +1,6 @@
 # Hand-off views of both levels for the chip, from the routed databases
 
-# Release 2.0, the 166.7 MHz grade, as make layout builds it
+# Release 2.1, the 166.7 MHz grade with power recovery, as make layout builds it
 HANDOFF_DIR := build/handoff
 HANDOFF_LOGS := build/handoff_logs
 HANDOFF_TOP_DATABASE := build/paola_lwr/layout/finish.odb
@@ -85,12 +85,37 @@ $(HANDOFF_DIR)/lef/paola_lwr.lef $(HANDOFF_LOGS)/paola_lwr_antenna.txt &: $(HAND
 	  $(ANTENNA_UNREAD_paola_lwr),$(HANDOFF_DIR)/lef/paola_lwr.lef,$(HANDOFF_LOGS)/paola_lwr_antenna.txt)
 
 # Timing views of the top, one session a corner, timed without port drivers
+# The sessions write to the logs folder, and the hand-off folder takes a copy,
+# which for the typical view also carries power.
+HANDOFF_TIMING_LIBS := $(HANDOFF_LOGS)/lib
+HANDOFF_TIMING_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TIMING_LIBS)/paola_lwr_$(corner).lib)
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/paola_lwr_$(corner).lib)
+.SECONDARY: $(HANDOFF_TIMING_VIEWS)
 
-$(HANDOFF_DIR)/lib/paola_lwr_%.lib $(HANDOFF_LOGS)/paola_lwr_%.lib.log &: $(call handoff_database,paola_lwr) \
+$(HANDOFF_TIMING_LIBS)/paola_lwr_%.lib $(HANDOFF_LOGS)/paola_lwr_%.lib.log &: $(call handoff_database,paola_lwr) \
     $(HANDOFF_DIR)/spef/paola_lwr.spef $(PARTITION_VIEWS)/render_part_%.lib flow/handoff.tcl $(HANDOFF_SDC_FILES)
-	$(call handoff_session,paola_lwr,lib,$(HANDOFF_DIR)/lib/paola_lwr_$*.lib,CORNER=$* SDC=$(SDC_paola_lwr) PORT_DRIVERS=0 \
+	$(call handoff_session,paola_lwr,lib,$(HANDOFF_TIMING_LIBS)/paola_lwr_$*.lib,CORNER=$* SDC=$(SDC_paola_lwr) PORT_DRIVERS=0 \
 	  SPEF=$(HANDOFF_DIR)/spef/paola_lwr.spef)
+
+$(HANDOFF_DIR)/lib/paola_lwr_%.lib: $(HANDOFF_TIMING_LIBS)/paola_lwr_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Power in the typical view
+# The top's sign-off run gives the workload's power at the typical corner
+# only, so the slow and fast views stay timing-only.
+HANDOFF_POWER_REPORT ?= $(call handoff_signoff,paola_lwr)/report.json
+HANDOFF_POWER_CLOCK := core_clk
+HANDOFF_POWER_PERIOD := $(shell awk '$$1 == "set" && $$2 == "core_period" {print $$3}' constraints/grade.sdc)
+
+# $(1) timing view, $(2) sign-off report, $(3) output
+liberty_power = $(HANDOFF_PYTHON) scripts/liberty_power.py --liberty $(1) --report $(2) \
+  --clock $(HANDOFF_POWER_CLOCK) --period $(HANDOFF_POWER_PERIOD) --out $(3)
+
+$(HANDOFF_DIR)/lib/paola_lwr_typ.lib: $(HANDOFF_TIMING_LIBS)/paola_lwr_typ.lib $(HANDOFF_POWER_REPORT) \
+    scripts/liberty_power.py constraints/grade.sdc
+	@mkdir -p $(@D)
+	$(call liberty_power,$<,$(HANDOFF_POWER_REPORT),$@) || { rm -f $@; exit 1; }
 
 # Parasitics of both levels
 HANDOFF_SPEFS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/spef/$(level).spef)
@@ -147,8 +172,8 @@ HANDOFF_README_INPUTS = $(HANDOFF_LOGS)/render_part_antenna.txt $(HANDOFF_LOGS)/
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/paola_lwr_$(corner).lib.log) \
   $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_VIEWS)/$(corner).log)
 
-handoff: $(HANDOFF_FILES) $(HANDOFF_README_INPUTS) handoff-reports scripts/handoff_readme.py
-	$(HANDOFF_PYTHON) scripts/handoff_readme.py --dir $(HANDOFF_DIR) \
+handoff: $(HANDOFF_FILES) $(HANDOFF_README_INPUTS) $(HANDOFF_POWER_REPORT) handoff-reports scripts/handoff_readme.py
+	$(HANDOFF_PYTHON) scripts/handoff_readme.py --dir $(HANDOFF_DIR) --power-report $(HANDOFF_POWER_REPORT) \
 	  --target gds=handoff-gds --target netlist=handoff-netlists --target lef=handoff-lef --target lib=handoff-lib \
 	  --target spef=handoff-spef --target sdc=handoff-sdc --target timing=$(HANDOFF_FLAT_TIMING) --target ir=handoff-reports \
 	  --ir-levels "$(HANDOFF_IR_LEVELS)" --rules $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
@@ -190,3 +215,42 @@ lef-antenna-selftest: $(PARTITION_VIEWS)/render_part.lef $(call handoff_database
 	  > $(ANTENNA_SELFTEST)/undeclared.log 2>&1
 	@grep -q "pin test_mode has no gate and no diffusion" $(ANTENNA_SELFTEST)/undeclared.log
 	@echo "lef-antenna self-test: the test block and the partition passed, every bad input failed"
+
+# Self-test of the power in the typical view
+# A report without power_mw and a view with internal power on core_clk must
+# each fail, and the typical view must come out with the report's leakage in
+# its pW and the dynamic energy a cycle in its pJ (pF x V^2).
+LIBERTY_POWER_SELFTEST := build/handoff_selftest/liberty_power
+
+.PHONY: handoff-liberty-power-selftest
+handoff-liberty-power-selftest: $(HANDOFF_TIMING_LIBS)/paola_lwr_typ.lib $(HANDOFF_POWER_REPORT) scripts/liberty_power.py
+	@mkdir -p $(LIBERTY_POWER_SELFTEST)
+	@echo "a report without power_mw, which must fail"
+	@$(HANDOFF_PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["power_mw"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(HANDOFF_POWER_REPORT) $(LIBERTY_POWER_SELFTEST)/no_power.json
+	@! $(call liberty_power,$<,$(LIBERTY_POWER_SELFTEST)/no_power.json,$(LIBERTY_POWER_SELFTEST)/bad.lib) \
+	  > $(LIBERTY_POWER_SELFTEST)/no_power.log 2>&1
+	@grep -q "gives no figure power_mw" $(LIBERTY_POWER_SELFTEST)/no_power.log
+	@echo "a view with internal power on core_clk already, which must fail"
+	@awk '{print} /^    pin\("core_clk"\) \{$$/ {print "      internal_power() {"; print "        rise_power(scalar) {"; \
+	  print "          values(\"1\");"; print "        }"; print "        fall_power(scalar) {"; print "          values(\"0\");"; \
+	  print "        }"; print "      }"}' $< > $(LIBERTY_POWER_SELFTEST)/clock_power.lib
+	@! $(call liberty_power,$(LIBERTY_POWER_SELFTEST)/clock_power.lib,$(HANDOFF_POWER_REPORT),$(LIBERTY_POWER_SELFTEST)/bad.lib) \
+	  > $(LIBERTY_POWER_SELFTEST)/clock_power.log 2>&1
+	@grep -q "already carries power: internal_power in pin core_clk" $(LIBERTY_POWER_SELFTEST)/clock_power.log
+	@echo "the typical view, whose leakage and energy a cycle must match the report"
+	@$(call liberty_power,$<,$(HANDOFF_POWER_REPORT),$(LIBERTY_POWER_SELFTEST)/typ.lib) > $(LIBERTY_POWER_SELFTEST)/typ.log 2>&1 \
+	  || { cat $(LIBERTY_POWER_SELFTEST)/typ.log; exit 1; }
+	@grep -q '^  leakage_power_unit : 1pW;$$' $(LIBERTY_POWER_SELFTEST)/typ.lib
+	@grep -q '^  capacitive_load_unit (1,pF);$$' $(LIBERTY_POWER_SELFTEST)/typ.lib
+	@grep -q '^  voltage_unit : "1V";$$' $(LIBERTY_POWER_SELFTEST)/typ.lib
+	@leakage=$$(sed -n 's/^    cell_leakage_power : \([0-9.]*\);$$/\1/p' $(LIBERTY_POWER_SELFTEST)/typ.lib); \
+	  energy=$$(awk '/^    pin\("/ {clock = /"core_clk"/} clock && /rise_power/ {rise = 1} \
+	    clock && rise && /values/ {gsub(/[^0-9.]/, ""); print; exit}' $(LIBERTY_POWER_SELFTEST)/typ.lib); \
+	  figures=$$($(HANDOFF_PYTHON) -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	    print(figures["power_mw"], figures["leakage_power_mw"])' $(HANDOFF_POWER_REPORT)); \
+	  echo "cell_leakage_power $$leakage pW, core_clk rise_power $$energy pJ, report power and leakage $$figures mW"; \
+	  echo "$$leakage $$energy $$figures" | awk -v period=$(HANDOFF_POWER_PERIOD) \
+	    'function near(value, expected) {return expected > 0 && (value - expected) ^ 2 <= (1e-5 * expected) ^ 2} \
+	    NF == 4 && near($$1, $$4 * 1e9) && near($$2, ($$3 - $$4) * period) {good = 1} END {exit !good}'
+	@echo "liberty-power self-test: both bad inputs failed, the typical view carries the report's power"
