@@ -43,6 +43,8 @@ def main():
     parser.add_argument("--baseline", required=True, type=pathlib.Path, help="folder of the baseline's class files")
     parser.add_argument("--release", required=True, type=pathlib.Path, help="folder of the release's class files")
     parser.add_argument("--baseline-commit", required=True)
+    parser.add_argument("--baseline-name", default="baseline", help="column name of the baseline")
+    parser.add_argument("--release-name", default="release 2.0", help="column name of the release")
     parser.add_argument("--release-commit", required=True)
     parser.add_argument("--output", required=True, type=pathlib.Path)
     options = parser.parse_args()
@@ -71,9 +73,10 @@ def main():
         cells.append("``" + figure(files["release", "slow"], (title, "setup"), "release slow")[1] + "``")
         rows.append(cells)
 
-    header = ["class of path", f"setup, slow, baseline ({options.baseline_commit})", "hold, fast, baseline",
-              f"setup, slow, release 2.0 ({options.release_commit})", "hold, fast, release 2.0",
-              "worst setup path of release 2.0"]
+    base, release = options.baseline_name, options.release_name
+    header = ["class of path", f"setup, slow, {base} ({options.baseline_commit})", f"hold, fast, {base}",
+              f"setup, slow, {release} ({options.release_commit})", f"hold, fast, {release}",
+              f"worst setup path of {release}"]
     text = [f".. Written by scripts/grade_table.py (make grade-table) from make grade-paths on the layouts of "
             f"commits {options.baseline_commit} and {options.release_commit}.", "", ".. list-table::",
             "   :header-rows: 1", ""]

@@ -216,7 +216,8 @@ GRADE_RELEASE_COMMIT ?= $(shell git rev-parse --short HEAD)
 .PHONY: grade-table
 grade-table: $(foreach run,$(GRADE_PATH_RUNS),$(MEASURE_OUT)/grade/$(run)_classes.txt) scripts/grade_table.py
 	$(MEASURE_PYTHON) scripts/grade_table.py --baseline $(GRADE_BASELINE) --release $(MEASURE_OUT)/grade \
-	  --baseline-commit $(GRADE_BASELINE_COMMIT) --release-commit $(GRADE_RELEASE_COMMIT) --output $(GRADE_TABLE)
+	  --baseline-commit $(GRADE_BASELINE_COMMIT) --release-commit $(GRADE_RELEASE_COMMIT) --output $(GRADE_TABLE) \
+	  $(if $(GRADE_BASELINE_NAME),--baseline-name "$(GRADE_BASELINE_NAME)") $(if $(GRADE_RELEASE_NAME),--release-name "$(GRADE_RELEASE_NAME)")
 
 .PHONY: measure measure-selftest
 measure: flat-timing measure-clock measure-hold-area measure-utilization
