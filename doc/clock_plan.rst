@@ -2,7 +2,7 @@ PAOLA-LWR clock plan
 ====================
 
 PAOLA-LWR runs on two clocks. ``core_clk`` (150 MHz, 6.666 ns, on releases
-1.x; 166.7 MHz, 6.000 ns, on release 2.0) clocks the
+1.x; 166.7 MHz, 6.000 ns, on releases 2.x) clocks the
 top's datapath, its eight SRAMs and the four partitions with their sixteen
 banks. ``ring_clk`` (20 MHz) clocks only the ring node at the top, and its
 crossings into the core are synchronized. This document covers ``core_clk``.
@@ -117,6 +117,29 @@ hold on those paths with 0.286 ns at the fast corner (run ``func_fast``,
 line ``tile words hold``: ``u_tile_writer.g_buffer[0].u_ram.read_data[42]``
 to ``u_part0/word_data[42]``), an estimate, and with 0.828 ns at the slow
 corner.
+
+Clock gates of release 2.1
+--------------------------
+
+Release 2.1 adds 22 clock gates to each partition, in front of the
+intensity pipeline's three stage groups, the kernel, the tile word, the
+subsample registers and four stage groups of each bank (PAOLA-LWR power
+plan, section "Clock gates"). They join the 209 gates of the tables and the
+drain beat. Each gate is an ``sg13g2_slgcp_1`` placed beside the registers
+it clocks: the banks' issue gates in the front end, their other gates in
+the bank's band, the rest in the front end. The tree builder treats each
+gate as a sink of its region's tree and builds a subtree below it, so a
+gated register's clock passes the gate and then that subtree. No SRAM
+clock buffer may tap a net behind a gate.
+
+The gates change none of the targets' structure. The gated registers are
+balanced with the free ones by the tree builder alone: on the first layout
+of release 2.1 (``make measure``, slow corner) every gated group's
+registers arrive within -0.094 and +0.098 ns of the register mean, the
+skew with the SRAM clock pins is 0.624 ns, the insertion 2.175 ns, and the
+SRAM clocks lie 0.457 to 0.514 ns before the mean. The partition's pin
+keeps one latency, since the gates sit below the regions' heads. The
+release figures at both corners are in ``runs/release_2_1.rst``.
 
 SRAM clock arrivals
 -------------------

@@ -497,3 +497,156 @@ who reworked every budget of the plan. The plan was then fixed as below.
      - The statement is taken from release 2.0's table (0.2 ns of setup
        and 0.09 ns of hold or more).
      - ``make grade-paths``.
+
+Release 2.1
+-----------
+
+The power plan went through the same kind of review, by a reviewer who had
+only the specification, the clock plan and the power plan of the first
+gated layout, and who worked the cases below through it cycle by cycle. No
+fault in the logic was found from the documents; the rows give the
+conditions that the plan had left unstated, the figures it lacked and its
+errors, with the fix and what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-1
+     - First subsample after a drain: a gate that opened one cycle late
+       would drop the first tile word's subsamples. Worked through, every
+       gate opens on the edge where its registers load, because its enable
+       is the valid bit of the stage that feeds it.
+     - holds
+     - None needed.
+     - ``make lockstep``: every shot of the workload starts its tile right
+       after a drain, 40 shots compared at every edge with release 2.0.
+   * - P-2
+     - If a stage's valid bit sat behind its own gate, the last subsample
+       would leave it set for good, and the kernel would keep issuing its
+       contribution into the drain.
+     - risk
+     - The power plan lists the control registers that stay on
+       free-running leaves (every valid bit, the strobes, ``read_done``).
+     - The RTL (valid bits in the ungated ``always_ff`` of each unit);
+       ``make lockstep``.
+   * - P-3
+     - ``sample_weight`` behind the subsample gate would load the wrong
+       weight if its load enable were not one of the gate's terms.
+     - risk
+     - The plan states its load enable, ``word_valid``, which is a term of
+       the gate's enable, so the register holds what release 2.0's held.
+     - ``make lockstep`` (arith and model runs vary the beam weight over
+       the subsamples).
+   * - P-4
+     - The plan said every enable came from the unit's own registers; the
+       tile word's gate takes the partition input ``tile_valid``, the
+       kernel's and the banks' take other units' valid bits and the drain's
+       strobes, and each gate's clock pin is early by the gate and its
+       subtree, which shortens the enable path.
+     - documentation
+     - The plan names each enable's source and points to the clock gate
+       enable class of the path report.
+     - ``make grade-paths`` (class "clock gate enables", slow setup and
+       fast hold) and sign-off ``slack`` (gating checks) at both levels.
+   * - P-5
+     - A bank gated off during its clear: the clear after reset and the
+       drain's read-and-clear need the write stage's gate on every sweep
+       write and the read data gate on the edge after every sweep read.
+     - holds
+     - The plan states that ``sweep_write`` is the drain's register of each
+       sweep step and loads the write stage, and that no sweep data passes
+       the access and update stages.
+     - ``make bank-lockstep`` (drains, clear-only sweeps and resets in
+       every phase, each drain word checked against the bench's sums);
+       ``make lockstep`` reset run.
+   * - P-6
+     - Scan shift with the gates: every gate must pass the shift clock
+       whatever its enable.
+     - holds
+     - ``scan_en`` is the test enable of every new gate.
+     - ``make netlist-sim`` (scan shift of the routed netlists at both
+       levels, no bit lost); shift-mode hold in ``make measure``; sign-off
+       ``slack`` in shift mode.
+   * - P-7
+     - A reset with the gates closed: the gated registers keep old values.
+     - holds
+     - The plan says what they keep and that every valid bit and strobe is
+       cleared. The bank's read data register keeps the word of its last
+       read until the next read, where release 2.0's took the SRAM output
+       on the next edge; nothing reads it in between.
+     - ``make lockstep`` reset run and random-start run; ``make
+       bank-lockstep`` (resets in render, drain and clear, read data
+       compared from the first capture after each reset).
+   * - P-8
+     - Forwarding of three in-flight writes across a gated cycle: the
+       locked testbench gives each bank a request nearly every render
+       cycle, so bubbles of one or two cycles between requests to the same
+       word are hardly exercised; the plan also said "requests" where it
+       meant cycles, and "two newest writes" where there are three.
+     - risk
+     - A bank-level bench with random bubbles; the wording fixed.
+     - ``make bank-lockstep`` (each distance from one to four cycles, with
+       and without bubbles, 1,244 to 56,587 times a seed) and its
+       self-test, whose copies without ``issue_valid`` or ``access_valid``
+       in the write gate fail; the chip-level lockstep runs miss both.
+   * - P-9
+     - The gates add latency; SRAM clocks came out 0.06 to 0.11 ns ahead of
+       the aim of -0.40 ns, and the skew rose from 0.554 to 0.624 ns,
+       thinner margins to the window's early edge and to the limit.
+     - risk
+     - The plan gives the partition's latency before and after, and the
+       release figures at both corners are recorded. A later layout of a
+       reset-less ``read_done`` moved the tree enough to miss the skew
+       limit and the window, so that variant was dropped.
+     - ``make measure`` (clock) on release 2.1's layout.
+   * - P-10
+     - No fast-corner figures for the gated layout.
+     - risk
+     - Recorded in runs/release_2_1.rst.
+     - ``make measure`` (func and shift hold at the fast corner) and the
+       sign-off ``slack`` check at the fast corner.
+   * - P-11
+     - The hold-buffer share's basis and final figure were not stated.
+     - documentation
+     - Same basis as release 2.0 (partition counted four times, spares
+       included); the final figure is recorded.
+     - ``make measure-hold-area``.
+   * - P-12
+     - The clock plan counted 23 new gates, the power plan listed 22.
+     - documentation
+     - 22 in both (231 gates a partition with the tables' and the drain's).
+     - The synthesized netlist.
+   * - P-13
+     - The workload spends 56% of its time before the shots; a chip that
+       fires shots back to back would see much less saving, since the SRAMs
+       and banks then work nearly every cycle. Arithmetic in the plan did
+       not add up (top's own power, register counts).
+     - documentation
+     - The plan defines the workload as the sign-off's run that the budget
+       was set on, gives the shot-window figures as well, and takes its
+       figures from the breakdown tables.
+     - ``make power-breakdown``; ``make power-estimate-LEVEL`` with
+       ``POWER_FROM_NS`` at the first shot.
+   * - P-14
+     - No measured power of release 2.1 in the plan; the block's clock
+       latency changed for chip integration; the specification did not
+       mention release 2.1.
+     - documentation
+     - Results added to the plan, the latency to the integration notes,
+       release 2.1 to the specification.
+     - The sign-off runs of release 2.1.
+   * - P-15
+     - No sequential proof of the new RTL against release 2.0's; no
+       dynamic drop analysis for the gates waking together; the
+       metal-only rehearsal not repeated on the gated layout.
+     - risk
+     - Not done. Port equality rests on the lockstep benches; the
+       requirements ask for static drop only; the rehearsal stays that of
+       release 2.0.
+     - Listed as open in the README.

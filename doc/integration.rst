@@ -8,12 +8,14 @@ ring. Each copy is a hard block that holds four copies of the render partition
 its pins, its TopMetal2 supply straps and the views described under Views.
 What each port does is given in the interface document (PAOLA-LWR interface).
 
-This document describes release 2.0, the 166.7 MHz grade for a chip with a
-666.7 MS/s DAC. It has the outline, pins, supply straps and neighbours of
-the 150 MHz part (releases 1.0 to 1.2), and its function at the ports is
-release 1.2's. What changes for the chip is the clock period, the power, the
-latency of the block's clock and the scan of STATUS.CLIPPED, each given
-below. Releases 1.x are rebuilt from their own commits (README).
+This document describes release 2.1, the 166.7 MHz grade for a chip with a
+666.7 MS/s DAC, with clock gates in the render partitions for power. It has
+the outline, pins, supply straps and neighbours of the 150 MHz part
+(releases 1.0 to 1.2) and of release 2.0, and its function at the ports is
+release 1.2's. Against release 2.0, what changes for the chip is the power
+and supply current and the latency of the block's clock; against the 150 MHz
+part also the clock period and the scan of STATUS.CLIPPED. Each is given
+below. Releases 1.x and 2.0 are rebuilt from their own commits (README).
 
 Outline
 -------
@@ -81,10 +83,14 @@ straps, at least 5 um from them, and they drop no via into the block.
 The static drop of 3% in the specification (section Power and routing) is
 spent inside the block, 2.0% in the partitions and 1.0% in the top's grid,
 counted from the TopMetal2 straps. The chip's own drop up to the straps comes
-on top of that. The block's sign-off run gives 185.51 mW for one copy of
-release 2.0 on the workload at the typical corner and 166.7 MHz, the four
-partitions' 165.11 mW included, which is about 155 mA at 1.2 V (release 1.2
-drew 170.21 mW at 150 MHz). Its IR analysis feeds every strap as an
+on top of that. The block's sign-off run gives 140.05 mW for one copy of
+release 2.1 on the workload at the typical corner and 166.7 MHz, the four
+partitions' 119.64 mW included, which is about 117 mA at 1.2 V (release 2.0
+drew 185.51 mW, release 1.2 170.21 mW at 150 MHz). The workload averages
+over configuration, scene loading and 40 shots. While shots follow each
+other without a pause, a copy draws more, about 269 mW or 224 mA by an
+estimate from the gate-level simulation of the shot window (PAOLA-LWR power
+plan, section Results), mostly in the bank SRAMs. Its IR analysis feeds every strap as an
 ideal supply, so the current that a strap carries, up to 160 mA by the
 technology LEF, depends on where the chip feeds it (run record
 ``runs/ir.rst``).
@@ -116,12 +122,14 @@ PAOLA-LWR clock plan). ``ring_clk`` is placed with the other ring pins.
 
 When the chip balances its tree, each copy's ``core_clk`` pin counts with the
 block's insertion from that pin to its register mean, because the port
-budgets below count from that mean. On the layout of release 2.0 that mean
-lies 1.993 ns after the pin at the slow corner and 0.867 ns at the fast
-corner (an estimate), and the latest register or SRAM clock pin 2.083 ns
-after it, against the specification's 5.1 ns (release 1.2: 2.253, 0.990
-and 2.383 ns). The four partition clock pins arrive 0.70 ns after the
-block's pin at the slow corner. The block's Liberty views state the
+budgets below count from that mean. On the layout of release 2.1 that mean
+lies 2.065 ns after the pin at the slow corner and 0.894 ns at the fast
+corner (an estimate), and the latest register or SRAM clock pin 2.175 ns
+after it, against the specification's 5.1 ns (release 2.0: 1.993, 0.867
+and 2.083 ns; release 1.2: 2.253, 0.990 and 2.383 ns). The clock gates of
+release 2.1 made the partition's own tree 0.09 ns deeper, and the top's
+registers follow its mean. The four partition clock pins arrive 0.68 to
+0.69 ns after the block's pin at the slow corner. The block's Liberty views state the
 arrival at each port's registers, and flat timing with both levels' netlists
 and parasitics (``make flat-timing``) is the reference for any path that
 crosses the block's edge.
@@ -387,14 +395,14 @@ and ECO steps must not move them. A metal-only fix inside the block is made
 on the block's layout and released as a new version of it (specification,
 chapter "Spare cells").
 
-Release 2.0 uses none of them: every spare is tied and open, and every
+Release 2.1 uses none of them: every spare is tied and open, and every
 cluster whole. (Release 1.2 used 27 of the top's spares for STATUS.CLIPPED;
 run record ``runs/clip_status_eco.rst``.)
 
 Views
 -----
 
-``make handoff`` writes the views of release 2.0 to ``build/handoff/``, from
+``make handoff`` writes the views of release 2.1 to ``build/handoff/``, from
 the routed databases and the flat timing reports:
 
 .. list-table::
@@ -412,7 +420,11 @@ the routed databases and the flat timing reports:
      - outline, pins, obstructions of Metal1 to TopMetal1 and the TopMetal2
        supply pins, with antenna data on each signal pin
    * - Liberty
-     - the block at the slow, typ and fast corners
+     - the block at the slow, typ and fast corners; the typ view also
+       carries the block's workload power from the top's sign-off run, as
+       the cell's leakage and an energy a ``core_clk`` cycle (840.3 pJ,
+       140.05 mW at 6.0 ns), an average over the workload and not a model
+       per arc
    * - SPEF
      - both levels at each corner
    * - SDC
@@ -432,8 +444,8 @@ collects the folder. The IR reports are those of the last ``make signoff``.
 Open items
 ----------
 
-Release 2.0's sign-off runs are recorded in ``runs/release_2_0.rst``. What
-the chip team should still know:
+Release 2.1's sign-off runs are recorded in ``runs/release_2_1.rst``, release
+2.0's in ``runs/release_2_0.rst``. What the chip team should still know:
 
 - The core clock is 6.000 ns. The neighbours' delays (scene feed 3.0 ns,
   trigger 3.3 ns, DAC 2.7 ns, ring 22 ns) are unchanged in ns, so each
@@ -450,6 +462,11 @@ the chip team should still know:
 - The IR analysis stops at the TopMetal2 straps. The chip's drop up to them,
   and the straps' own drop, are the chip's to check.
 - Mutant survivors of the testbench are listed in ``runs/mutants.rst``.
-- The block's Liberty views carry timing only, no power. Each copy draws
-  185.51 mW on the workload at 166.7 MHz, its four partitions at 41.28 mW
-  each included.
+- Each copy draws 140.05 mW on the workload at 166.7 MHz, its four
+  partitions at 29.91 mW each included; only the typ Liberty view carries
+  power, since the power is signed off at the typical corner alone. In a
+  run of shots without pauses a copy draws about 269 mW, an estimate.
+- The clock gates of release 2.1 wake the render pipelines of all four
+  partitions within a few cycles of the first tile word. Only the static
+  drop was analysed, as the specification asks; the dynamic drop of that
+  step is not.

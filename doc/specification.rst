@@ -15,7 +15,10 @@ grades. Release 2.0 is the 166.7 MHz grade, for a chip variant whose DAC runs
 at 666.7 MS/s. Releases 1.0 to 1.2 are the 150 MHz grade, for a 600 MS/s DAC,
 and are rebuilt from their own commits. Both grades have the same outline
 (3,230.40 x 2,153.60 um), pins and neighbours, and release 2.0 has the
-function of release 1.2, bit for bit at the ports.
+function of release 1.2, bit for bit at the ports. Release 2.1 is release 2.0
+with clock gates in front of the partition's pipeline registers, for a power
+budget of 167 mW per copy and 37 mW per partition on the workload; its ports,
+registers and cycle counts are release 2.0's (PAOLA-LWR power plan).
 
 What is seen at the ports, the registers and the exact arithmetic is given in
 the interface document (PAOLA-LWR interface). This document explains how the
@@ -91,7 +94,8 @@ Units
    * - partition
      - intensity pipeline
      - ``render_intensity``
-     - W x rho x c x reciprocal of (R + 40)^2
+     - W x rho x c x reciprocal of (R + 40)^2; from release 2.1 three stage
+       groups, each behind a clock gate
    * - partition
      - kernel and steering
      - ``render_kernel``
@@ -258,7 +262,7 @@ Clocks, resets and modes
      - shift
    * - core_clk
      - ``core_clk``
-     - 6.000 ns (166.7 MHz) in release 2.0, 6.666 ns (150 MHz) in
+     - 6.000 ns (166.7 MHz) in releases 2.x, 6.666 ns (150 MHz) in
        releases 1.0 to 1.2, the DAC rate over four in both
      - 40 ns
    * - ring_clk

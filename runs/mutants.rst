@@ -150,3 +150,51 @@ testbench of release 1.2. The command drew these survivors:
 The testbench is locked for this release, so no test was added; the four
 survivors of release 1.1 stay the weaknesses recorded above, and the fifth
 is listed here as one more.
+
+Release 2.1
+-----------
+
+The release runs of ``render_part_167_lp`` and ``paola_lwr_167_lp`` on the
+layout of ``bdd3e1e`` passed the ``mutants`` check at both levels, with the
+locked testbench of release 1.2. The edits to the bank and intensity
+pipeline moved part of the draw. Mutants drawn in the new gate enables were
+all settled by the command: ``access_valid`` stuck at 1 in a bank's update
+gate enable was proved equivalent, and ``issue_valid | access_valid |
+update_valid`` stuck at 1 in the write gate enable, ``read_done`` stuck at 1
+and ``read_done`` never reset were set aside (idle RAM pins or unused reads).
+The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - what a test would need
+   * - both
+     - a clock gate's clock inverted (``rtl/common/paola_clock_gate.sv``),
+       ``u_tables.g_weight[15]`` and ``[18]``
+     - as in release 1.1
+   * - paola_lwr
+     - ``g_bank[3].u_bank.access_valid`` never reset
+     - as in release 1.1
+   * - paola_lwr
+     - ``u_part3.u_drain.sweeping`` stuck at 0 in ``~sweeping``
+     - as in release 1.1
+   * - paola_lwr
+     - ``u_tile_writer.g_buffer[0].hold_pending`` inverted on its clear
+     - as in release 2.0
+   * - render_part
+     - ``word[k][9:8] == 2'b00`` stuck at 1 (``rtl/render_part/render_steering.sv``)
+     - as in release 1.1
+   * - render_part
+     - ``g_bank[2].u_bank.access_low[11]`` stuck at 0
+       (``rtl/render_part/render_bank.sv``), new in this draw
+     - a contribution of 2,048 or more to the low bin of bank 2 (bins
+       8a + 4), which the locked testbench's scenes do not reach. The bank
+       bench (``make bank-lockstep``), whose contributions go up to 4,095
+       on every lane, catches it: applied by hand to a copy of the bank,
+       seed 1 failed at edge 299 (``read_data is 2c660a48, release 2.0 has
+       2c661248``). The bank bench is not one of the sign-off command's
+       benches, so the survivor stays in its draw.
+
+The testbench is locked for this release, so no test was added to it.
