@@ -224,8 +224,13 @@ if {abs(([$clock_box xMin] + [$clock_box xMax]) / 2 - $middle) > 10 * $dbu} {
 }
 
 # Scan flops swapped, their enables on the scan enable
+# The walk back through buffers has no depth limit: the repair once strung
+# over 30 buffers on one branch of the top's scan_en tree. A net seen twice
+# ends it.
 proc enable_source {net} {
-  for {set hops 0} {$hops < 30} {incr hops} {
+  set seen {}
+  while {[lsearch -exact $seen [$net getName]] < 0} {
+    lappend seen [$net getName]
     if {[llength [$net getBTerms]]} {
       return [[lindex [$net getBTerms] 0] getName]
     }
