@@ -20,3 +20,4 @@ paola_lwr,release_1_1,025caec,finish,0.565,0.000,0.049,,,6956989,0.2637,0.603,-0
 paola_lwr,release_1_2,0b45950,clip_eco,0.434,0.000,0.049,,,6956989,0.2637,0.603,-0.509,STATUS.CLIPPED in metal only on release 1.1's top (layout of bd2a966); 27 spares; 69 nets rerouted; no cell added or moved; from make measure-eco1; flat timing; hold buffers 1.91%; render_part utilization 0.6653
 paola_lwr,grade_167_baseline,8d5a7ce,finish,-0.114,-7.711,-0.001,,,6956989,0.2663,1.623,-0.978,"release 1.2 RTL with the clip status, release 1.1 flow, period 6.0 ns only; from make measure in a rebuild of the commit; flat timing; hold buffers 2.55%; render_part utilization 0.6711; not passing: clock, flat timing func slow, flat timing shift slow, hold buffers"
 paola_lwr,release_2_0,f6f7d09,finish,0.079,0.000,0.028,,,6956989,0.2648,0.554,-0.319,166.7 MHz grade; scene-feed ready logic; SRAM clocks on region roots and heads (partition) and on one repeater at each band head (top); ECO reroutes unwired nets; flat timing; hold buffers 1.89%; render_part utilization 0.6677
+paola_lwr,release_2_1,bdd3e1e,finish,0.163,0.000,0.063,,,6956989,0.2597,0.624,-0.514,"clock gates in the partition (22 a partition); partition 29.91 mW, copy 140.05 mW on the workload; layout of bdd3e1e; flat timing; hold buffers 1.88%; render_part utilization 0.6731"
