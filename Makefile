@@ -73,8 +73,8 @@ $(addprefix record-,$(LEVELS)): record-%: layout
 # partition's run, so the top's current density comes after that run, and
 # the IR sum reads both runs.
 signoff: layout $(addprefix equiv-final-,$(LEVELS)) netlist-sim measure grade-paths \
-    $(addprefix check-tm2-,$(LEVELS)) check-current-density-render_part \
-    check-antenna-strict-paola_lwr $(addprefix check-spares-,$(LEVELS))
+    $(addprefix check-tm2-,$(LEVELS)) check-antenna-strict-paola_lwr $(addprefix check-spares-,$(LEVELS)) \
+    check-current-density-render_part
 	$(MAKE) signoff-render_part
 	$(MAKE) check-current-density-paola_lwr
 	$(MAKE) signoff-paola_lwr
