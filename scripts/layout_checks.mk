@@ -1,6 +1,7 @@
 # TopMetal2 wide-line spacing and supply grid current density
 
 PG_CHECK_DIR ?= build/measure_em
+PG_WAIT_MINUTES ?= 240
 PG_CHECK_LEVELS := render_part paola_lwr
 PG_CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PG_SUPPLY_NETS := VDD VSS
@@ -26,15 +27,19 @@ $(addprefix check-tm2-,$(PG_CHECK_LEVELS)): check-tm2-%:
 	  --markers $(PG_CHECK_DIR)/$*_tm2.lyrdb
 
 # IR-drop run of the sign-off command, for its per-segment currents
-# Only one sign-off run may be active on the machine, so a second one is
-# refused here instead of being queued. A failed drop check still writes the
+# Only one sign-off run may be active on the machine, so this one waits for
+# any other to end, at most PG_WAIT_MINUTES, and fails after that. A failed
+# drop check still writes the
 # current files, and the command empties its folder first, so a run counts
 # as done when they exist. The DEF is copied first and must match the run's
 # recorded input, because the layout flow can rewrite it during the run.
 define pg_ir_run
 $(PG_CHECK_DIR)/$(1)_ir/ir/VDD.current.csv: build/$(1)/final/$(1).def
 	@mkdir -p $(PG_CHECK_DIR)
-	@! pgrep -f "[s]ignoff run" > /dev/null || { echo "another sign-off run is active"; exit 1; }
+	@waited=0; while pgrep -f "[s]ignoff run" > /dev/null; do \
+	  test $$$$waited -lt $(PG_WAIT_MINUTES) || { echo "another sign-off run is still active after $(PG_WAIT_MINUTES) minutes"; exit 1; }; \
+	  test $$$$waited -gt 0 || echo "another sign-off run is active: waiting"; \
+	  sleep 60; waited=$$$$((waited + 1)); done
 	cp build/$(1)/final/$(1).def $(PG_CHECK_DIR)/$(1)_ir.def
 	signoff run signoff/$(CONFIG_$(1)).toml --only ir --out $(PG_CHECK_DIR)/$(1)_ir > $(PG_CHECK_DIR)/$(1)_ir.log 2>&1 \
 	  || { tail -5 $(PG_CHECK_DIR)/$(1)_ir.log; test -f $$@; }
