@@ -59,8 +59,8 @@ clean run of ``93dbbc1``; the runs made on the working copy before it gave
 the same figures.
 
 The test command, ``.ci/run`` (``make ci``), passed on a clean clone of
-``9547724`` in 31 minutes, while the top's drc run with the extra rules held
-one core.
+``dc6291a`` in 27.6 minutes, and before on ``9547724`` in 31 minutes while
+the top's drc run with the extra rules held one core.
 
 Release runs
 ------------
