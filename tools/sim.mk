@@ -23,3 +23,15 @@ ring-pair-selftest:
 	@mkdir -p build/tests
 	! poppy sim $(RING_PAIR_FILES) --top ring_pair_tb -DFUNCTIONAL --seed 1 +same_id > build/tests/ring_pair_same_id.log 2>&1
 	grep "BENCH FAIL" build/tests/ring_pair_same_id.log
+
+# Cycle figures of the interface document, measured on the RTL and printed
+# as a table (runs/interface_timing.rst)
+INTERFACE_TIMING_FILES := $(RTL_paola_lwr) tb/paola_model_pkg.sv tests/interface_timing/interface_timing_tb.sv $(SIM_MODELS)
+
+.PHONY: interface-timing
+interface-timing:
+	@mkdir -p build/interface_timing
+	poppy sim $(INTERFACE_TIMING_FILES) --top interface_timing_tb -DFUNCTIONAL --seed 1 > build/interface_timing/interface_timing.log 2>&1 \
+	  || { tail -20 build/interface_timing/interface_timing.log; exit 1; }
+	@sed -n '/^Interface timing figures/,$$p' build/interface_timing/interface_timing.log
+	@grep -qx "PROBE COMPLETE" build/interface_timing/interface_timing.log
