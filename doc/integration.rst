@@ -240,9 +240,11 @@ Resets
 ------
 
 Both resets are active low. They assert asynchronously and release through a
-reset synchronizer in their own clock domain. The chip can therefore drive
-them from any source without timing the release. Both clocks must run while
-either reset is low.
+reset synchronizer in their own clock domain, so the chip can drive
+``core_rst_n`` from any source without timing the release. The ring source
+must know when ``ring_rst_n`` rises, because ``ring_in_valid`` must be low at
+the first four ring_clk edges after it (the interface document, section
+Resets). Both clocks must run while either reset is low.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +270,8 @@ partitions, which therefore leave reset on the same edge. The ring node
 sees a core reset at once through ``u_core_flag``, which ``core_rst_n``
 clears, and it accepts accesses again two ring_clk cycles after the reset
 ends. After ``core_rst_n`` rises, each partition clears its accumulator banks,
-which takes a little over 256 core_clk cycles with STATUS.CLEARING high.
+which takes a little over 256 core_clk cycles with STATUS.CLEARING high (the
+interface document, section Resets, gives the edges).
 While in reset, ``scene_ready``, ``dac_data``, ``dac_marker``,
 ``dac_shot_ready`` and ``ring_out_valid`` are 0. The reasons for the least
 low times, and what each reset does alone, are in the interface document,

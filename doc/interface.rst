@@ -69,7 +69,7 @@ Top-level ports
      - out
      - 1
      - core_clk
-     - a complete shot waits for its trigger
+     - the next shot in order is complete and waits for its trigger
    * - ``ring_clk``
      - in
      - 1
@@ -152,7 +152,8 @@ Normal operation
 After both resets the host enables the block, loads the tables of the four
 partitions over the ring and then streams tiles. Each tile of 32 x 32
 subsamples becomes one shot: a 2,048-bin waveform held in a shot buffer. A
-trigger plays the oldest complete shot to the DAC, four samples a cycle.
+trigger that finds ``dac_shot_ready`` high plays the next shot in order to the
+DAC, four samples a cycle.
 Tiles, shots and triggers are paired by order: the n-th tile slot closed by the
 scene feed is played, or consumed, by the n-th trigger after reset.
 
@@ -205,12 +206,15 @@ tile after them is framed correctly. Every lost slot still takes its place in
 the shot order as an all-zero shot (see Shots and triggers), and adds one to
 TILE_ERRORS.
 
-``scene_ready`` is low while the core is in reset, while CONTROL.ENABLE is 0,
+``scene_ready`` comes from a register. It is low while the core is in reset,
 while the writer has no free tile buffer half to write the next good tile
-into, and while its queue of closed slots is full. It can fall in any cycle;
-the host must hold a beat until it is taken. At the full feed rate, with
-triggers keeping the shot buffers free, the feed is never the pace setter: the
-writer fills a tile half in 512 cycles and a render frees one every shot cycle.
+into, and while its queue of closed slots is full. It follows CONTROL.ENABLE
+one edge late, so a beat can still be taken at the edge after the write that
+clears ENABLE, and that beat is handled as any other. ``scene_ready`` can fall
+in any cycle, and the host must hold a beat until it is taken. At the full
+feed rate, with triggers keeping the shot buffers free, the feed is never the
+pace setter: the writer fills a tile half in 512 cycles and a render frees one
+every shot cycle.
 
 Render arithmetic
 -----------------
@@ -267,7 +271,7 @@ are the stored bit patterns; ``>>`` truncates.
 The intensity is therefore W x rho x c x 2^22 / (R + 40)^2 in units of one
 accumulator step, with four fraction bits. A subsample with weight,
 reflectance and cosine at their largest code (255/256) at the closest target
-(R = 0) gives I = 41,451/16, about 2,590.7, before the kernel. One at R = 56
+(R = 0) gives I = 41,447/16, about 2,590.4, before the kernel. One at R = 56
 gives a quarter of one at R = 8, because D doubles from 48 to 96 bins.
 
 The kernel spreads I over KERNEL_TAPS = T bins (T is odd, 3 to 7; the value in
@@ -328,9 +332,11 @@ Shots and triggers
 Tile slots become shots in the order in which they close. A good tile is
 rendered and drained into a free shot buffer; a lost slot takes the next shot
 buffer as an all-zero shot with no render. There are two shot buffers, used
-alternately. A shot is *complete* once its drain has finished (at once for an
-all-zero shot). ``dac_shot_ready`` is high while the oldest shot not yet played
-or dropped is complete.
+alternately. A shot is *complete* once its drain has finished, and an all-zero
+shot once it has taken its shot buffer. ``dac_shot_ready`` is high while the
+oldest shot not yet played or dropped is complete. With no other tile
+rendering or draining and a shot buffer free, a good tile's shot is complete
+539 or 540 edges after the edge that samples its closing beat.
 
 A trigger is sampled at the edge where ``trig_valid`` is high. ``trig_time``
 counts DAC sample periods (it advances by four a cycle) and
@@ -348,18 +354,19 @@ three outcomes, tested in this order:
        (trig_time - its trig_time) mod 2^16 < 2,048
      - no playback; OVERRUNS + 1; the trigger consumes one shot
    * - underrun
-     - no complete shot waits
+     - ``dac_shot_ready`` was low before the edge that samples the trigger
      - no playback; UNDERRUNS + 1; the trigger consumes one shot
    * - play
      - otherwise
-     - the oldest complete shot is played
+     - the oldest shot not yet played, dropped or consumed is played
  
-A consumed shot is the oldest one not yet played or dropped. If it is
-complete it is dropped at once; otherwise it is dropped as soon as it
-completes, and its buffer is freed without being played. Consumed shots are
-counted up to 255; beyond that the pairing is lost until the next core reset.
-The effect is that every shot is played at its own trigger or not at all, and
-each later shot stays paired with its trigger.
+A trigger sampled at the edge at which ``dac_shot_ready`` rises is therefore
+an underrun. A consumed shot is the oldest one not yet played, dropped or
+consumed. If it is complete it is dropped at once; otherwise it is dropped as
+soon as it completes, and its buffer is freed without being played. Consumed
+shots are counted up to 255; beyond that the pairing is lost until the next
+core reset. The effect is that every shot is played at its own trigger or not
+at all, and each later shot stays paired with its trigger.
 
 A played shot with its trigger sampled at edge n and lane L = trig_time[1:0]
 puts bin 0 on lane L of ``dac_data`` at edge n + 10 and raises
@@ -373,7 +380,9 @@ at a target distance of (b + 40) x the bin length, so the closest target is
 at 10 m in the 150 MHz grade and at 9 m in the 166.7 MHz grade (Speed
 grades).
 
-Triggers are ignored while the core is in reset.
+Triggers are ignored while the core is in reset. This includes triggers
+sampled at the first three ``core_clk`` edges after ``core_rst_n`` rises, or
+the first four as the reset synchronizer resolves.
 
 Register ring
 -------------
@@ -408,8 +417,9 @@ Each node passes every byte on after exactly one ``ring_clk`` cycle. A frame
 whose node number equals ``ring_node_id`` is addressed to this node: its bytes
 11 to 13 leave carrying the read data (0 for a write or an access not carried
 out) and the status. All other frames, and the other bytes, leave unchanged.
-A frame that ends before byte 5 is passed on and has no effect. A frame that
-ends after byte 4 has its access carried out, but its status is lost.
+A frame shorter than five bytes is passed on and has no effect. One that
+includes byte 4 has its access carried out, and its status is lost if the
+frame ends before byte 13.
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +503,7 @@ table below does not list read 0 and ignore writes.
      - UNDERRUNS
      - R, write clears
      - 0
-     - triggers with no complete shot waiting, saturating
+     - triggers that found ``dac_shot_ready`` low, saturating
    * - 0x0006
      - OVERRUNS
      - R, write clears
@@ -511,8 +521,30 @@ table below does not list read 0 and ignore writes.
      - writes the same value to table address a of all four partitions;
        reads 0
 
-A counter that is written in the cycle it would count is cleared; the count is
-lost.
+An access to a top register is carried out at the fourth ``core_clk`` edge
+after the ``ring_clk`` edge that samples byte 4 of its frame, if no core edge
+falls within 1 ns after that ring edge (otherwise at the fourth or the fifth).
+A read returns every bit of STATUS as it stood before the edge at which the
+read is carried out, so SHOT_READY is the value of ``dac_shot_ready`` before
+that edge. For a shot whose trigger was sampled at edge n, PLAYING reads 1 at
+edges n + 10 to n + 522, whatever the lane.
+
+The counters count at these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - counting edge
+   * - TILES_RENDERED
+     - the edge at which the tile's shot becomes complete
+   * - TILE_ERRORS
+     - one edge after the edge that samples the closing beat of the lost slot
+   * - UNDERRUNS, OVERRUNS
+     - two edges after the edge that samples the trigger
+
+A clearing write carried out at a counter's counting edge clears the counter,
+and that count is lost.
 
 STATUS.CLIPPED
 ~~~~~~~~~~~~~~
@@ -548,13 +580,10 @@ becomes complete at edge S (``dac_shot_ready`` rises at S when that shot is
 the oldest one waiting), the codes of bins 8i to 8i + 7 are formed at edge
 S - 256 + i (i = 0 to 255).
 
-An access to a top register is carried out at the fourth ``core_clk`` edge
-after the ``ring_clk`` edge that samples byte 4 of its frame, if no core edge
-falls within 1 ns after that ring edge (otherwise at the fourth or the
-fifth). A write to STATUS clears the bit at that edge. A read of STATUS
-loads its read data at that same edge, with the value of CLIPPED from before
-the edge, so a read that follows a write to STATUS on the ring returns 0
-unless a code was clipped between the two.
+A write to STATUS clears the bit at the edge at which it is carried out. A
+read of STATUS returns CLIPPED as it stood before the edge at which the read
+is carried out, so a read that follows a write to STATUS on the ring returns
+0 unless a code was clipped between the two.
 
 CLIPPED exists from release 1.2 on, and release 2.0 behaves as release 1.2
 here. Release 1.1 and earlier read bit 3 of STATUS as 0 and ignore writes to
@@ -591,6 +620,9 @@ Partition tables
    * - 0x080 + 8 phase + t
      - kernel coefficient of phase 0 to 15, tap t (0 to KERNEL_TAPS - 1)
      - [7:0]
+   * - 0x3FF
+     - the partition's instance number p, read only (writes are ignored)
+     - [1:0]
 
 Other table addresses read 0 and ignore writes, as do the upper bits of the
 8-bit entries. The tables have no reset: they keep their contents through a
@@ -627,11 +659,18 @@ The core minimum covers the ring node dropping an outstanding request (one
 ring minimum covers the core seeing the request fall and dropping its
 acknowledge before the ring node can raise a new request.
 
+The ring node frames by counting from the first valid byte that it samples,
+so ``ring_in_valid`` must be low at the first four ``ring_clk`` edges after
+``ring_rst_n`` rises. The ring node samples ``ring_in_valid`` first at the
+fourth edge, or at the fifth as the reset synchronizer resolves.
+
 After ``core_rst_n`` rises, each partition writes zero to every word of its
-four banks, taking 256 cycles and a few more, with STATUS.CLEARING high. No
-render starts before that is done. ``scene_ready`` stays low until the core
-has left reset and CONTROL.ENABLE has been set. Accesses that reach the core
-in the first cycle after its reset are carried out.
+four banks with STATUS.CLEARING high. CLEARING reads 1 up to the 262nd
+``core_clk`` edge after ``core_rst_n`` rises and 0 from the 263rd, or one edge
+later as the reset synchronizer resolves. No render starts before that is
+done. ``scene_ready`` stays low until the core has left reset and
+CONTROL.ENABLE has been set. Accesses that reach the core in the first cycle
+after its reset are carried out.
 
 A core reset alone leaves the ring running: frames keep passing, and accesses
 to this node answer REFUSED until two ``ring_clk`` cycles after the reset

@@ -41,8 +41,8 @@ four two-port banks. When a tile is done, the top starts a drain: the four
 partitions stream their accumulators in lockstep, eight bins a cycle, and clear
 each word behind the read. The drain-and-sum stage adds the four streams bin by
 bin, converts each sum to a 14-bit DAC code and writes the waveform into a free
-shot buffer. On a trigger, playback sends the oldest complete shot to the DAC,
-four samples a cycle.
+shot buffer. A trigger that finds ``dac_shot_ready`` high makes playback send
+the next shot in order to the DAC, four samples a cycle.
 
 The latency from trigger to bin 0 is exactly 10 cycles, which is 40 DAC
 samples (66.7 ns in the 150 MHz grade, 60.0 ns in the 166.7 MHz grade). Bin b
@@ -245,10 +245,10 @@ A stimulator must play each shot at its own laser trigger. The design keeps
 the pairing by order. Every tile slot that the feed closes, good or lost,
 becomes a shot, and a lost slot is played as an all-zero shot. Every trigger
 consumes exactly one shot: a trigger that is refused for spacing, or that
-finds no complete shot, drops the shot it would have played as soon as that
-shot completes. One bad tile or one missed trigger then costs one waveform and
-no later shot is shifted. The rules are given exactly in the interface
-document (Shots and triggers).
+finds ``dac_shot_ready`` low, drops the shot it would have played as soon as
+that shot completes. One bad tile or one missed trigger then costs one
+waveform and no later shot is shifted. The rules are given exactly in the
+interface document (Shots and triggers).
 
 Clocks, resets and modes
 ------------------------

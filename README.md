@@ -105,6 +105,13 @@ Closed for release 2.1:
   beside it: `SIGNOFF PASS` at `render_part_167_lp` and `paola_lwr_167_lp`
   with `--release`, the power goals included, every own check and the IR
   sum (0.136%) passed; tb/pending is empty (runs/release_2_1.rst).
+- The interface document and the integration notes say what release 2.1
+  does at its ports where they were silent or wrong: the quiet time of
+  `ring_in_valid` after the ring reset, the trigger outcome by
+  `dac_shot_ready`, the counting edges, STATUS, table address 0x3FF, the
+  shot latency and the worked intensity example. The cycle figures were
+  measured on the RTL (runs/interface_timing.rst); RTL and layout are
+  unchanged.
 
 Open:
 - In a run of shots without pauses the saving is smaller: a copy draws about
@@ -163,6 +170,7 @@ writes.
 | `make grade-table GRADE_BASELINE=dir GRADE_BASELINE_COMMIT=c` | doc/speed_grade_classes.rst, a baseline's classes beside this layout's |
 | `make signoff` | everything from a clean checkout: the layout, equivalence of the final netlists, netlist simulations, measurements, path classes, TopMetal2, current density, the stricter antenna deck, the spare checks, then `signoff run --release` on render_part_167_lp, the top's current density, `signoff run --release` on paola_lwr_167_lp (12 cores each), and the IR sum |
 | `make lockstep`, `make bank-lockstep` | the locked testbench's runs on the current RTL and release 2.0's side by side, outputs compared at every edge; the bank against release 2.0's bank under random requests, drains and resets (each with a self-test) |
+| `make interface-timing` | the cycle figures of the interface document (ring reset, scene feed, shot latency, triggers, STATUS, counters), measured on the RTL (runs/interface_timing.rst) |
 | `make unit-activity` | each unit's busy, draining and idle cycles on the workload (doc/unit_activity.rst) |
 | `make power-breakdown` | the power of the sign-off runs by level, group and unit (doc/power_breakdown_tables.rst) |
 | `make power-estimate-LEVEL STAGE=cts` | a layout stage's power with the workload's gate-level activity and estimated parasitics (`POWER_FROM_NS` starts the window later) |
@@ -179,7 +187,7 @@ writes.
 |---|---|
 | rtl/ | SystemVerilog: common wrappers, render_part, the top |
 | tb/ | reference model, testbench (locked, release 1.2's), netlist benches (tb/netlist), pending list |
-| tests/ | the two-copy ring test, the lockstep testbenches (tests/lockstep, tests/bank_lockstep), and inputs that the project's self-tests read (tests/cases) |
+| tests/ | the two-copy ring test, the lockstep testbenches (tests/lockstep, tests/bank_lockstep), the interface timing probe (tests/interface_timing), and inputs that the project's self-tests read (tests/cases) |
 | constraints/ | SDC by level and mode |
 | flow/ | layout stages, one folder a level |
 | scripts/ | the project's own checks and measurements |
