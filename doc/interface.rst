@@ -783,7 +783,7 @@ Outcomes where requests meet
    * - two shots in one output cycle
      - each lane carries at most one shot's sample, as given under Shots and
        triggers
-   * - a trigger while no shot is complete, or during playback
+   * - a trigger while ``dac_shot_ready`` is low, or during playback
      - as the trigger outcome table says
    * - a ring access while the core is in reset
      - REFUSED, with no effect
